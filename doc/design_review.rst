@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reading concrete cases
+through it step by step, and again later with a second set of cases. Each row gives the failing case,
+its severity, the fix now in the specification, and the test or run that covers it. Bench runs are
+named by their plusargs. A row whose cover is a layout run names the stage where it is judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One registered ready bit for all engines. An engine on a bypass-heavy I slice fills its window
+       and frees a beat every 171 cycles, its next beat holds the port, and the other engines starve
+       (about 0.09 bins per cycle per engine).
+     - blocks throughput
+     - One registered ready bit per engine (``bs_in_ready[7:0]``). A beat moves when
+       ``bs_in_valid`` and ``bs_in_ready[bs_in_engine]`` are high.
+     - ``+test=mixed`` with engines at different bit rates, fed by a DMA model that acts on the ready
+       bits alone; ``+test=backpressure`` (slow engine).
+   * - 2
+     - Slice A (engine 0) and slice B (engine 1) both go to pipe 0, which must finish A first. With a
+       single ready per pipe, B's beats fill the pipe's store and A's next beat waits behind a B beat
+       for ever.
+     - breaks function
+     - Flow control per pipe and engine (``se_out_ready[8p+e]``), arbitration only among engines
+       whose ready bit is high.
+     - ``+test=backpressure``
+   * - 3
+     - After the second CTB of a wavefront row, the image copy runs while the third CTB's first bins
+       write changed words back. The next row starts from a mixture of states.
+     - breaks function
+     - Decoding stops at the storage point until the working set is copied into the image.
+     - ``+test=wavefront`` (pictures 2, 3 and 20 CTBs wide, contexts that change in the first bins of
+       the third CTB)
+   * - 4
+     - A dependent segment follows another stream's slice on the same engine, whose above-row words
+       and left-neighbour registers it then uses.
+     - breaks function
+     - Segments of one slice are queued back to back on one engine. The descriptor carries the
+       stream, and an engine reports error 4 when a dependent segment does not follow a segment of
+       its stream.
+     - ``+test=wavefront`` (a segment per CTB row), ``+test=errors`` (a segment out of order)
+   * - 5
+     - ``bs_in_ready`` from a register with a synchronous reset is still high in the cycle in which
+       ``rst_n`` falls. A beat is taken while the logic behind it is in reset, and the rest of the
+       interrupted slice is read as the start of the next one.
+     - breaks function
+     - Port ready and valid outputs are forced low by the reset synchronizer ahead of the logic.
+       First-of-slice markers on both streams, and engines discard beats until a first beat.
+     - ``+test=reset_clk``, ``+test=reset_axil``
+   * - 6
+     - In scan shift the root gates are open and the SRAM enables come from shifting scan flops, so
+       random writes overwrite the init tables.
+     - breaks function after a scan test
+     - Every memory wrapper holds its enables low while ``scan_en`` or ``test_mode`` is high.
+       Software loads the init tables after power-up and after any scan test.
+     - the scan shift simulation; every bench run loads the init tables
+   * - 7
+     - ``irq`` launched from a ``clk`` register on an odd edge has 1.25 ns to the next ``axil_clk``
+       edge, all of which the port budget takes, and fails by about 160 ps at SS.
+     - blocks timing
+     - Every AXI4-Lite output and ``irq`` is driven by an ``axil_clk`` register.
+     - sign-off timing of ``cabac_top`` in ``func`` at SS
+   * - 8
+     - Six engines in two rows of three 118 x 104 um engines give a 1.5:1 die.
+     - blocks the outline
+     - The engine outline is derived together with ``NUM_ENGINES`` (about 146 x 94 um for six).
+     - the floorplan check of the outline ratio
+   * - 9
+     - The ``clk_en`` flip-flop on the free-running clock sees the clock about 180 ps before the
+       engine's other port registers, outside the 5% window that sign-off allows on ASAP7.
+     - blocks engine timing sign-off
+     - The flip-flop is listed as a timing offset with its reason, and the ``clk_en`` budget is
+       derived from its early arrival.
+     - the engine's sign-off clocks check
+   * - 10
+     - A descriptor bus of 34 wires per engine puts about 856 wires through the spine centre against
+       about 1,100 tracks on M4 and M6.
+     - costs routing margin
+     - One shared 32-bit descriptor bus with a valid and a ready per engine, a spine of about 42 um
+       and channels of 12 um.
+     - the top's global-route congestion map at the spine centre
+   * - 11
+     - Engines 0 and 1 both send to pipe 0. A beat of engine 0 enters the merge chain, then the pipe
+       holds off engine 0 and waits for engine 1, whose beats stay behind engine 0's beat in the last
+       register. Arbitrating at the port does not help, because the ready bits arrive 750 ps before
+       the outputs are due.
+     - breaks function
+     - A beat enters the chain only against a reserved place in a two-beat buffer for its pipe and
+       engine at the pipe end. The port may replace an unaccepted beat with another engine's beat.
+     - ``+test=backpressure``
+   * - 12
+     - The DMA must choose its beat from the previous cycle's ready bits, because ``bs_in_ready``
+       leaves the block at 570 ps and the beat is due back at 680 ps. Under the usual valid and ready
+       rule a beat presented for an engine whose ready bit has just fallen holds the port.
+     - breaks function
+     - The DMA may withdraw or replace a presented beat whose ready bit is low.
+     - the bench's DMA model in every run chooses from the previous cycle's ready bits;
+       ``+test=backpressure``
+   * - 13
+     - A ready bit that rises when a slice is queued lets a beat reach an idle engine before its
+       gated clock runs, and the slice loses its first bytes.
+     - breaks function
+     - A ready bit rises only after the engine's clock is seen running, and ``clk_en`` stays high
+       while the ready bit is high or a beat for the engine is in flight.
+     - an assertion in ``cabac_top`` that no beat reaches an engine whose clock is stopped, in every
+       run; ``+test=basic`` with idle engines woken by their first slice
+   * - 14
+     - An asynchronously asserted reset reaches the registers of a handshake at different times, and
+       the port outputs change inside the setup windows of the neighbours' registers.
+     - breaks function
+     - Both edges of each reset are synchronized. The second stage drops the ports, and the third
+       resets the logic one cycle later.
+     - ``+test=reset_clk``, ``+test=reset_axil``; the resets are timed as synchronous paths
+   * - 15
+     - A truncated or faulty slice had no defined end, so a pipe waiting for its last beat held off
+       other engines.
+     - breaks function
+     - On every error, the engine discards input through ``bs_in_last``, sends SLICE_END with the
+       error code and ``se_out_last``, and starts its next slice.
+     - ``+test=errors``
+   * - 16
+     - After ``rst_n`` alone the DMA still holds beats of an interrupted slice, and the next queued
+       descriptor is applied to the old slice's data.
+     - breaks function
+     - After ``rst_n`` the block accepts and drops every beat until software writes
+       ``CTRL.restart``. Software stops and drains the DMA first.
+     - ``+test=reset_clk``
