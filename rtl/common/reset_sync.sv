@@ -8,16 +8,18 @@ module reset_sync (
   logic stage1_q;
   logic stage2_q;
   logic stage3_q;
+  logic stage4_q;
 
   // both edges are taken at a clock edge, so no running register sees the raw reset
   always_ff @(posedge clk) begin
     stage1_q <= rst_n_in;
     stage2_q <= stage1_q;
     stage3_q <= stage2_q;
+    stage4_q <= stage3_q;
   end
 
-  // ports drop one cycle ahead of the logic
-  assign rst_n_ports = stage2_q;
+  // ports close a cycle before the logic enters reset and open a cycle after it leaves
+  assign rst_n_ports = stage2_q & stage4_q;
   assign rst_n_logic = stage3_q;
 
 endmodule
