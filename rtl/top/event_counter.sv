@@ -1,0 +1,39 @@
+module event_counter #(
+  parameter int STEP_BITS = 1,
+  parameter bit SATURATE = 1'b0
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [STEP_BITS-1:0] step,
+  output logic [31:0]          value
+);
+
+  // the upper half is incremented beside the lower half and taken on its carry, so no path
+  // holds a carry through all 32 bits
+  logic [15:0] low_q;
+  logic [15:0] high_q;
+  logic [16:0] low_sum;
+  logic [15:0] high_next;
+  logic        stop;
+
+  assign low_sum = {1'b0, low_q} + 17'(step);
+  assign high_next = high_q + 16'd1;
+  assign stop = SATURATE & (&high_q) & low_sum[16];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_q <= '0;
+      high_q <= '0;
+    end else if (stop) begin
+      low_q <= '1;
+    end else begin
+      low_q <= low_sum[15:0];
+      if (low_sum[16]) begin
+        high_q <= high_next;
+      end
+    end
+  end
+
+  assign value = {high_q, low_q};
+
+endmodule
