@@ -133,3 +133,88 @@ named by their plusargs. A row whose cover is a layout run names the stage where
      - After ``rst_n`` the block accepts and drops every beat until software writes
        ``CTRL.restart``. Software stops and drains the DMA first.
      - ``+test=reset_clk``
+   * - 17
+     - The DMA aborts a slice after some beats and starts the next slice on the same engine. The
+       engine reads the new slice's bytes as the old slice's continuation, fails, discards through the
+       new slice's last beat, and every later slice decodes the next slice's data.
+     - breaks function
+     - A beat with ``bs_in_first`` always starts a new slice's input. An input with no
+       ``bs_in_last`` ends before it, so its slice ends with error 1 when it needs more bits, and the
+       beat is kept for the next descriptor.
+     - ``+test=errors`` (a slice cut short without ``bs_in_last``)
+   * - 18
+     - An idle engine's descriptor ready comes from a register whose clock is stopped. The first
+       command word completes against that stale ready and is lost, and the rest shift by one.
+     - breaks function
+     - Every handshake towards an engine (descriptor words, init broadcast) waits for the engine's
+       clock-running status, and ``clk_en`` stays high until the last word is taken. Output credits
+       are counted in the top.
+     - ``+test=basic`` and ``+test=idle`` followed by slices on idle engines; the grant-to-clock
+       assertion
+   * - 19
+     - A fresh initialization during a slice and the next slice's initialization, or a wavefront image
+       store, meet on one context bank and its single write port.
+     - breaks function
+     - A fresh initialization goes straight into the working flip-flops. Image stores take the write
+       port first, and an interrupted next-slice initialization starts again.
+     - ``+test=tiles_pcm`` and ``+test=wavefront`` with slices queued behind
+   * - 20
+     - On release the ports opened one cycle before the logic left reset, so a ready register that
+       resets high took a transfer that the logic never saw.
+     - breaks function
+     - The logic leaves reset first and the ports open one cycle later.
+     - ``+test=reset_clk``, ``+test=reset_axil`` (an access and a beat in the first cycle after each
+       reset)
+   * - 21
+     - A full reset leaves the block in the drop state, so a slice issued at once has its beats
+       dropped and never ends.
+     - breaks function
+     - No slice is issued in the drop state, and ``CTRL.restart`` is part of the power-up sequence.
+     - every bench run starts with that sequence; ``+test=reset_clk``
+   * - 22
+     - INIT_ADDR and INIT_DATA written while an earlier INIT_WRITE is still pending send the wrong word.
+     - breaks function
+     - INIT_WRITE copies address and data into the pending buffer. ``rst_n`` discards a pending word.
+     - ``+test=basic`` (init-table writes while slices run)
+   * - 23
+     - The regular-bin loop at about 32 logic levels (index fan-out, 320:1 select, LPS lookup,
+       compare, next-state select and the write fan-out) does not fit 1.25 ns at SS.
+     - blocks timing
+     - The states of both candidate contexts are selected a cycle ahead from the request indices,
+       with a bypass when a candidate is the context written in that cycle.
+     - placed timing of ``cabac_engine``
+   * - 24
+     - The throughput figure divides the mean bins by the cycles of the slowest engine, so uneven
+       slices and the serial descriptor pushes cost about 13%, and a 40-word load at every slice start
+       is a reload that the requirement excludes.
+     - blocks throughput
+     - The workload stays as fixed before the RTL. The load copies only the codec's words (20 for
+       HEVC) and overlaps the engine start. The model predicts the figure with these costs included.
+     - ``+test=mixed`` against ``model/schedule.py``
+   * - 25
+     - Two places per pipe and engine at the pipe end against a credit round trip of about 10 cycles
+       allow 0.2 beats per cycle to a far engine, below the rate of skipped-macroblock runs.
+     - costs margin
+     - No change: the packer's 8-beat buffer absorbs such runs. The mixed run measures it.
+     - ``+test=mixed``, ``+test=backpressure``
+   * - 26
+     - With engines of about 25,000 cells and a top of about 26,000, the nearest-count rule picks 7
+       engines, which the two-row floorplan cannot take.
+     - unclear specification
+     - ``NUM_ENGINES`` is 6 or 8.
+     - the first synthesis record in runs/
+   * - 27
+     - A parameter set rewritten while a queued slice names it is issued half old and half new.
+     - unclear specification
+     - A write to a set that a queued, loaded or running slice names answers SLVERR.
+     - ``+test=errors``
+   * - 28
+     - After ``rst_n`` a pipe can hold an engine's slice with no SLICE_END.
+     - unclear specification
+     - The next beat with ``se_out_first`` from that engine on that pipe closes it.
+     - ``+test=reset_clk``
+   * - 29
+     - DESC_PUSH naming an engine at or above ``NUM_ENGINES`` holds a queue place for ever.
+     - unclear specification
+     - The push answers SLVERR and is dropped.
+     - ``+test=errors`` when ``NUM_ENGINES`` is 6

@@ -31,8 +31,9 @@ Clocks and resets
 
 Each reset is sampled by a synchronizer in its own domain, for both edges. Two cycles after the
 reset port falls, the ready and valid outputs of that domain are forced low, and one cycle later the
-logic of the domain is in reset. Release follows the same two steps in the same order. The clock of a
-domain must run while its reset is asserted, for at least four cycles.
+logic of the domain is in reset. On release the logic leaves reset first, and the ports open one
+cycle later, so no port takes or offers a transfer while the logic behind it is in reset. The clock of
+a domain must run while its reset is asserted, for at least four cycles.
 
 ``rst_n`` alone
    Engines, queue, dispatcher, crossbar, registers and counters return to their reset values.
@@ -45,8 +46,14 @@ domain must run while its reset is asserted, for at least four cycles.
    Only the AXI4-Lite slave is reset. An access that had reached the register file completes there,
    and its response is lost. Decoding goes on.
 
-Both resets at once are a full reset. After power-up software must load the init tables before the
-first slice.
+Both resets at once are a full reset. After power-up, and after any reset that includes ``rst_n``,
+software loads the init tables (after power-up and after a scan test) and the parameter sets, stops
+and drains the DMA, and writes ``CTRL.restart`` and ``CTRL.enable``. No slice is issued to an engine
+while the block is in the drop state.
+
+A pipe can see an engine's slice left open by ``rst_n``: the beat that was presented in the cycle in
+which the outputs were forced low may or may not have been taken, and no SLICE_END follows. The next
+beat with ``se_out_first`` from that engine on that pipe closes the open slice.
 
 Ports
 -----
@@ -148,7 +155,11 @@ A ready bit is high only while all of these hold:
 * the engine has room for the beats in flight.
 
 The first beat of a slice carries ``bs_in_first``. It holds the first byte of slice data at the byte
-offset that the descriptor gives, and the bytes below that offset are ignored. The last beat carries
+offset that the descriptor gives, and the bytes below that offset are ignored. A beat with
+``bs_in_first`` always starts the input of a new slice. When the previous slice's input had no beat
+with ``bs_in_last``, that input ends before the first beat: the previous slice ends with error 1
+(truncated) as soon as it needs a bit beyond it, a discard after an error stops there, and the first
+beat is kept for the engine's next descriptor. The last beat carries
 ``bs_in_last``, and the bytes after the slice data in it must be zero. An engine discards beats that
 arrive before a beat with ``bs_in_first``. The slice data still holds its emulation-prevention bytes,
 which the engine removes. The count of zero bytes starts afresh at the first slice-data byte.
@@ -441,7 +452,8 @@ ones are treated as all ones.
    * - 0x00C
      - STATUS
      - RO
-     - [7:0] engine busy, [13:8] queue count, [16] drop state, [17] queue full, [18] init pending
+     - [7:0] engine busy, [13:8] queue count, [16] drop state, [17] queue full, [18] init pending,
+       [23:20] set in use, one bit per parameter set
    * - 0x010
      - IRQ_STATUS
      - RW1C
@@ -510,11 +522,18 @@ Requests that meet on one register or resource have these outcomes:
        set. The write answers OKAY.
    * - INIT_WRITE while ``STATUS.init pending``
      - The write answers SLVERR and is dropped.
+   * - INIT_ADDR or INIT_DATA written while ``STATUS.init pending``
+     - The pending word is not affected, because INIT_WRITE copied the address and data into its own
+       buffer.
+   * - ``rst_n`` while ``STATUS.init pending``
+     - The pending word is discarded. The words already written stay in the tables.
+   * - DESC_PUSH naming an engine at or above ``NUM_ENGINES``
+     - The write answers SLVERR and the push is dropped.
    * - INIT_WRITE while slices are queued or running
      - The init word waits until no engine has a slice loaded or running, then goes to every engine.
        Slices pushed after it wait behind it.
-   * - A parameter set written while a slice that names it is queued
-     - The slice takes the words that the set holds when it is issued to its engine.
+   * - A parameter set written while a queued, loaded or running slice names it
+     - The write answers SLVERR and is dropped. ``STATUS.set in use`` shows which sets are named.
    * - IRQ_STATUS write and a new event on the same bit in the same cycle
      - The event wins and the bit stays set.
 

@@ -25,8 +25,9 @@ syntax-element records for four reconstruction pipes. It is built in ASAP7 at 80
      - 17,000 of its own
      - none
 
-``NUM_ENGINES`` is a parameter of ``cabac_top``, planned at 8 and legal from 6 to 8. It is set once,
-after the first synthesis, to the value whose total cell count comes nearest 201,000. Throughput per
+``NUM_ENGINES`` is a parameter of ``cabac_top``, planned at 8. The engines stand in two rows, so the
+only other legal value is 6. It is set once, after the first synthesis, to the value whose total cell
+count comes nearest 201,000. Throughput per
 engine is required at every value. What is seen at the ports and registers is specified in the
 interface document (Interface of cabac_top).
 
@@ -85,6 +86,7 @@ has 1.25 ns, all of which the port budget takes. The two clock trees are balance
 
 Each reset enters a synchronizer in its own domain that takes both edges at a clock edge. Its second
 stage forces the ready and valid outputs of the domain low, and its third stage resets the logic one
+cycle later. On release the third stage lets the logic go first and a fourth stage opens the ports one
 cycle later. An asynchronously asserted reset would reach running registers at different times
 within one cycle, so that one register of a handshake clears while the next one still acts on it, and
 the port outputs would change within the setup window of the neighbours' registers. Every flip-flop
