@@ -1,0 +1,2 @@
+tb/bench_pkg.sv
+tb/cabac_tb.sv
