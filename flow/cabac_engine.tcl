@@ -1,0 +1,56 @@
+# floorplan
+set utilization 0.54
+set row_pair 0.54
+set x_step 0.432
+set core_margin_x 0.864
+set core_margin_y 1.08
+set tap_distance 25
+
+# the outline keeps the top's die at 2:1 with two rows of engines, the spine between them
+# and plain channels between neighbours in a row
+set num_engines 8
+set spine_height 42.0
+set channel_width 12.0
+set top_margin 5.4
+
+# macros
+# the 256x128 pair takes the side edges and the rest stands beside them
+set neighbor_row_pattern "*syntax*"
+set init_table_pattern "*ctx_init*"
+set context_bank_master fakeregfile_128x64
+set window_master fakeregfile_64x64
+set table_master fakeram_256x128
+
+# the outer macro's pins escape through this channel on M5 and cross the inner one on M6
+set macro_channel 4.32
+set macro_halo 1.08
+set window_gap 1.08
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_groups {
+  {bs_in_* rst_n clk_en}
+  {desc_* status_* test_mode scan_en scan_in* scan_out* clk}
+  {se_out_*}
+}
+
+# power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# scan
+set scan_chain_groups {clk {0 1 2 3 4 5 6 7}}
+set chain_end_lockup 1
+set lockup_master DLLx1_ASAP7_75t_R
+
+# placement
+set place_density 0.62

@@ -1,0 +1,50 @@
+# floorplan
+set engine_master cabac_engine
+set engine_pattern "*u_engine"
+set row_pair 0.54
+set x_step 0.432
+set channel_width 12.0
+set top_margin 5.4
+set engine_halo 1.08
+set tap_distance 25
+
+# pins
+# bitstream on the west end of the spine, pipes on the east end, control in the middle of the north edge
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set west_ports {bs_in_*}
+set east_ports {se_out_*}
+set north_ports {s_axil_* irq clk axil_clk rst_n axil_rst_n test_mode scan_en scan_in* scan_out*}
+set north_span 60.0
+
+# power grid
+# rails and M5 and M6 straps serve the spine, M7 straps reach down to the engines' M6 pins,
+# and an M8 and M9 mesh lies under the bumps
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.4
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set strap_m8_width 1.6
+set strap_m8_pitch 25.0
+set strap_m9_width 1.6
+set strap_m9_pitch 25.0
+set bump_pitch 50.0
+set bump_length 10.0
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# scan
+# the engines' chains run through chains 0 to 7, and the axil_clk flops get chain 8
+set scan_chain_groups {clk {0 1 2 3 4 5 6 7} axil_clk {8}}
+set chain_end_lockup 0
+set lockup_master DLLx1_ASAP7_75t_R
+
+# placement
+set place_density 0.45

@@ -1,0 +1,68 @@
+proc fail_flow {message} {
+  puts "FLOW FAIL: $message"
+  exit 1
+}
+
+# every supply pin of every instance is on a net of its kind
+proc check_supplies {block} {
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    fail_flow "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+  }
+}
+
+# macros inside the core, on the manufacturing grid, in a legal orientation, overlapping nothing
+proc check_macros {block} {
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail_flow "macro $name is not fixed"
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      fail_flow "macro $name lies outside the core"
+    }
+    if {$x0 % $grid || $y0 % $grid} {
+      fail_flow "macro $name is off the manufacturing grid"
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      fail_flow "macro $name is turned to [$inst getOrient], which takes its M4 pins off a horizontal track"
+    }
+    foreach {other ox0 oy0 ox1 oy1} $boxes {
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        fail_flow "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name $x0 $y0 $x1 $y1
+  }
+}
+
+# every constraint matches an object, and every endpoint is timed
+proc check_constraints {log_text} {
+  if {[regexp -line {^.*(not found|matches nothing|no objects? match).*$} $log_text line]} {
+    fail_flow "a constraint matches nothing: $line"
+  }
+}
+
+proc check_timed_endpoints {} {
+  set text [sta::with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock }]
+  if {[regexp {[Uu]nconstrained|no clock} $report]} {
+    puts $report
+    fail_flow "unconstrained endpoints or unclocked registers"
+  }
+}

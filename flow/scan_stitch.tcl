@@ -1,0 +1,129 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# clock tree of a flop
+# the tree is the output of the highest gate that feeds other gates, else the port, and the
+# root is the port itself
+proc clock_trace {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set tree ""
+  while {1} {
+    set driver ""
+    set feeds_gates 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} { set feeds_gates 1 }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} break
+    if {$feeds_gates} { set tree [$net getName] }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  if {$tree eq ""} { set tree [$net getName] }
+  return [list [$net getName] $tree]
+}
+
+# scan flops of each clock port sorted into columns of equal count, each walked up and down
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lassign [clock_trace $inst] root tree
+    dict lappend flops $root [list $inst $x $y $tree]
+  }
+}
+set chains {}
+foreach {root chain_numbers} $scan_chain_groups {
+  if {![dict exists $flops $root]} continue
+  set members_of_root [lsort -integer -index 1 [dict get $flops $root]]
+  set total [llength $members_of_root]
+  set count [llength $chain_numbers]
+  set start 0
+  foreach chain $chain_numbers {
+    set index [lsearch $chain_numbers $chain]
+    set length [expr {$total / $count + ($index < $total % $count ? 1 : 0)}]
+    set members [lrange $members_of_root $start [expr {$start + $length - 1}]]
+    incr start $length
+    set direction [expr {$index % 2 ? "-decreasing" : "-increasing"}]
+    set members [lsort -integer -index 2 $direction $members]
+
+    # the larger tree first, so that a chain passes between trees at most once
+    set groups {}
+    foreach member $members {
+      dict lappend groups [lindex $member 3] $member
+    }
+    set order {}
+    dict for {tree group} $groups {
+      lappend order [list [llength $group] $tree]
+    }
+    set members {}
+    foreach entry [lsort -integer -decreasing -index 0 $order] {
+      lappend members {*}[dict get $groups [lindex $entry 1]]
+    }
+    dict set chains $chain $members
+  }
+}
+
+proc add_lockup {chain number source net} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_master] "scan_lockup_${chain}_$number"]
+  [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
+  [$latch findITerm D] connect $net
+  set out [odb::dbNet_create $block "scan_lockup_${chain}_${number}_q"]
+  [$latch findITerm Q] connect $out
+  $latch setLocation {*}[$source getLocation]
+  $latch setPlacementStatus PLACED
+  return [list $latch $out]
+}
+
+# stitching
+# each chain follows what already drives its output port (a tie in a block, the engines' chains
+# at the top), with a lockup latch on the launching clock wherever the tree changes
+set record [open $::env(OUT)_chains.txt w]
+set lockups 0
+dict for {chain members} $chains {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set head [$port getNet]
+  set tied 0
+  foreach iterm [$head getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+  }
+  if {$tied || [llength [$head getITerms]] == 0} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  } else {
+    set net $head
+  }
+  set previous ""
+  foreach member $members {
+    lassign $member inst x y tree
+    if {$previous ne "" && [lindex $previous 3] ne $tree} {
+      lassign [add_lockup $chain $lockups [lindex $previous 0] $net] latch net
+      puts $record "$chain [$latch getName]"
+      incr lockups
+    }
+    [$inst findITerm SI] connect $net
+    puts $record "$chain [$inst getName]"
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
+      [$inst findITerm QN] connect $net
+    }
+    set previous $member
+  }
+
+  # a block's chain ends in a lockup latch, since the next tree is not known
+  if {$chain_end_lockup && $previous ne ""} {
+    lassign [add_lockup $chain $lockups [lindex $previous 0] $net] latch net
+    puts $record "$chain [$latch getName]"
+    incr lockups
+  }
+
+  $port disconnect
+  $port connect $net
+  if {$tied && [llength [$head getITerms]] + [llength [$head getBTerms]] <= 1} {
+    foreach iterm [$head getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $head
+  }
+}
+close $record
+puts "scan chains: [dict size $chains], lengths [lmap {chain members} $chains {llength $members}], lockup latches $lockups"

@@ -1,0 +1,74 @@
+include = "signoff/cabac_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/cabac_top/1_synth/synth.v"
+def = "build/cabac_top/6_final.def"
+gds = "build/cabac_top/6_final.gds"
+
+[[macro]]
+name = "cabac_engine"
+lef = "build/cabac_engine/abstract/cabac_engine.lef"
+gds = "build/cabac_engine/6_final.gds"
+lib = { slow = "build/cabac_engine/abstract/cabac_engine_SS.lib", typical = "build/cabac_engine/abstract/cabac_engine_TT.lib", fast = "build/cabac_engine/abstract/cabac_engine_FF.lib" }
+
+# the kit's fakeregfile models have the wrong ports and its fakeram ORs writes
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cabac_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cabac_top.sdc"]
+
+# clocks, resets and test ports in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# shift mode keeps the functional budgets, and the scan ports have 300 ps on either side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "the core reset is asynchronous at the pin and enters a two-stage synchronizer on clk for both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["axil_rst_n"]
+reason = "the register-port reset is asynchronous at the pin and enters a two-stage synchronizer on axil_clk for both edges"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped in and stitched by location after placement, behind the engines' chains, and the axil_clk chain output is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
