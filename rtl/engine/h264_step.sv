@@ -724,6 +724,8 @@ module h264_step
 
     case (st.elem)
       E_INIT: begin
+        // bit 0 of an engine start flags a start offset of 510 or 511
+        malformed = bin;
         nx.elem = E_MBSTART;
       end
 
@@ -1407,6 +1409,9 @@ module h264_step
           nx.pcm = 9'd1;
           nx.rtype = REQ_RAW;
           nx.rarg = 9'd8;
+        end else if (st.pcm == 9'd385 && bin) begin
+          malformed = 1'b1;
+          nx.elem = E_END;
         end else if (st.pcm == 9'd385) begin
           nx = to_req(nx, E_EOS, REQ_TERM, 9'd0);
         end else begin

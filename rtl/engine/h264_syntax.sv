@@ -296,10 +296,10 @@ module h264_syntax
     req1_type = st.rtype;
     req1_arg = st.rarg;
     if (st.elem == E_MBSTART) begin
-      req0_valid = rec_room;
+      req0_valid = rec_room & (code == ERR_NONE);
       req0_type = first.rtype;
       req0_arg = first.rarg;
-      req1_valid = rec_room;
+      req1_valid = rec_room & (code == ERR_NONE);
       req1_type = first.rtype;
       req1_arg = first.rarg;
     end else if (inflight) begin
@@ -352,8 +352,9 @@ module h264_syntax
       a_valid <= 1'b0;
       a_end <= 1'b0;
       div_count <= '0;
-    end else if (abort && active) begin
-      st.elem <= E_END;
+    end else if (abort && active && code == ERR_NONE) begin
+      // the first macroblock's UNIT_START precedes a failed engine start, as in the model
+      st.elem <= (st.elem == E_INIT) ? E_MBSTART : E_END;
       inflight <= 1'b0;
       code <= abort_code;
       a_valid <= 1'b0;
@@ -456,7 +457,11 @@ module h264_syntax
             a_kind <= REC_UNIT_START;
             a_op <= OP_PLAIN;
             a_val <= {8'd0, start_addr};
-            inflight <= 1'b1;
+            if (code == ERR_NONE) begin
+              inflight <= 1'b1;
+            end else begin
+              st.elem <= E_END;
+            end
           end else begin
             st.elem <= E_MBWAIT;
           end

@@ -1121,7 +1121,13 @@ module hevc_cu
         end
       end
       B_PCM_INIT: begin
-        t = work_phase(t, W_CU_END);
+        if (v) begin
+          t.err = 1'b1;
+          t.pend = 13'd0;
+        end
+        else begin
+          t = work_phase(t, W_CU_END);
+        end
       end
       B_PREV: begin
         t = record(t, REC_HEVC_PREV_INTRA_LUMA_PRED_FLAG, {23'd0, v});

@@ -130,6 +130,7 @@ module hevc_syntax
   logic        end_flag_q;
   logic        subset_q;
   logic        waited_q;
+  logic        early_load_q;
   logic        done_q;
   logic        error_q;
   logic [3:0]  error_code_q;
@@ -698,6 +699,7 @@ module hevc_syntax
       end_flag_q <= 1'b0;
       subset_q <= 1'b0;
       waited_q <= 1'b0;
+      early_load_q <= 1'b0;
       done_q <= 1'b0;
       error_q <= 1'b0;
       error_code_q <= ERR_NONE;
@@ -809,6 +811,13 @@ module hevc_syntax
         end
         Q_SETUP: begin
           walk_setup <= 1'b1;
+          // The first CTB of an independent slice always starts from the slice's own set, so the
+          // copy starts now and runs beside the CTB address setup.
+          early_load_q <= supported_q && !dependent_q && !ctx_busy;
+          if (supported_q && !dependent_q && !ctx_busy) begin
+            ctx_cmd_valid <= 1'b1;
+            ctx_cmd <= CTX_LOAD_SLICE;
+          end
           state_q <= Q_CHECK;
         end
         Q_CHECK: begin
@@ -826,7 +835,7 @@ module hevc_syntax
               state_q <= Q_FINISH;
             end
             else begin
-              ctx_cmd_valid <= 1'b1;
+              ctx_cmd_valid <= !early_load_q;
               ctx_cmd <= first_command;
               waited_q <= 1'b0;
               state_q <= Q_CTX_WAIT;
@@ -849,7 +858,13 @@ module hevc_syntax
         Q_INIT: begin
           if (seq_take) begin
             seq_pend_q <= 13'd0;
-            state_q <= Q_CTB;
+            if (v) begin
+              code_q <= ERR_MALFORMED;
+              state_q <= Q_FINISH;
+            end
+            else begin
+              state_q <= Q_CTB;
+            end
           end
         end
         Q_CTB: begin
@@ -937,7 +952,7 @@ module hevc_syntax
           in_flight_q <= 1'b0;
           owner_q <= OWN_SEQ;
           seq_pend_q <= 13'd0;
-          if (rec_room && count_q == 3'd0 && !seq_rec_valid_q) begin
+          if (rec_room && count_q == 3'd0 && !seq_rec_valid_q && !ctx_busy) begin
             seq_rec_valid_q <= 1'b1;
             seq_rec_q <= {REC_SLICE_END, code_q, 20'd0};
             done_q <= 1'b1;

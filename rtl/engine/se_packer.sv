@@ -149,7 +149,9 @@ module se_packer
     end
   end
 
-  // three free entries hold the partial beat and any records already in flight
+  // Room falls with five beats held. The HEVC unit can still deliver six records after that (its
+  // queue, staged records and the bin in flight) and a SLICE_END can close a short beat, which
+  // takes at most the three beats left.
   logic [3:0] count_next;
 
   assign count_next = count + {3'd0, push} - {3'd0, pop};
@@ -159,9 +161,12 @@ module se_packer
       rec_room <= 1'b0;
     end
     else begin
-      rec_room <= count_next <= 4'(DEPTH - 3);
+      rec_room <= count_next <= 4'(DEPTH - 4);
     end
   end
+
+  no_overflow: assert property (@(posedge gclk) disable iff (!rst_n_q)
+    push |-> count < 4'(DEPTH));
 
   assign holding = se_out_valid | (count != 4'd0) | (partial_count_q != 2'd0);
 

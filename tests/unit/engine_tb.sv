@@ -17,6 +17,7 @@ module engine_tb;
   logic [479:0] slices [MAX_SLICES];
   logic [129:0] beats [MAX_BEATS];
   logic [31:0]  records [MAX_RECORDS];
+  logic [3:0]   codes [MAX_SLICES];
   string        folder;
   int           seed;
   int           ready_percent;
@@ -145,8 +146,9 @@ module engine_tb;
         record_index <= record_index + expected_count;
       end
       if (status_done) begin
-        if (status_error) begin
-          $error("slice %0d ended with error %0d", done_seen, status_error_code);
+        if (status_error != (codes[done_seen] != 4'd0) || (status_error && status_error_code != codes[done_seen])) begin
+          $error("slice %0d ended with error %0d code %0d, expected code %0d", done_seen, status_error,
+                 status_error_code, codes[done_seen]);
           errors <= errors + 1;
         end
         done_seen <= done_seen + 1;
@@ -190,6 +192,7 @@ module engine_tb;
     $readmemh({folder, "/slices.hex"}, slices);
     $readmemh({folder, "/beats.hex"}, beats);
     $readmemh({folder, "/records.hex"}, records);
+    $readmemh({folder, "/codes.hex"}, codes);
     errors = 0;
     beats_seen = 0;
     done_seen = 0;

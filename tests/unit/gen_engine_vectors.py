@@ -17,8 +17,11 @@ CTX_LOAD_WPP = 3
 CTX_STORE_DEP = 4
 CTX_LOAD_DEP = 5
 CTX_INIT_FRESH = 6
+CTX_STOP = 7
 REC_SLICE_START = 0x01
 REC_SLICE_END = 0x02
+ERR_TRUNCATED = 1
+ERR_MALFORMED = 2
 
 
 def request_record(kind, arg, value):
@@ -91,13 +94,96 @@ def encode_slice(rng, hevc, qp, slice_type, init_field, length, dep_image):
     return entries, coder.finish(), image
 
 
+def replay(hevc, qp, slice_type, init_field, entries, data):
+    """Decodes a script of an H.264 slice on data that may end early; returns its bins, the entries
+    completed and whether the data ran out."""
+    coder = cabac.Coder('dec', data)
+    coder.load_contexts(initial_contexts(hevc, qp, slice_type, init_field))
+    done = []
+    try:
+        for entry in entries:
+            kind = (entry >> 28) & 7
+            if entry & CMD:
+                break
+            if kind == cabac.REQ_INIT:
+                coder.init_engine()
+            elif kind == cabac.REQ_REG:
+                coder.decision((entry >> 16) & 0x1FF)
+            elif kind == cabac.REQ_BYP1:
+                coder.bypass()
+            elif kind == cabac.REQ_BYP2:
+                # the request of interest: a cut with one bit left for its two bins
+                replay.half = coder.bit_count - coder.position == 1
+                coder.bypass_bits(2)
+            else:
+                coder.terminate()
+            done.append(entry)
+    except cabac.Truncated:
+        return coder.bins, done, True
+    return coder.bins, done, False
+
+
+def framing_slices(rng, count):
+    """H.264 slices whose input breaks the usual framing: (entries, beats with flags, bins, code)."""
+    cases = []
+    # input cut inside a two-bin bypass request, with no beat carrying bs_in_last
+    while True:
+        qp = rng.randrange(10, 45)
+        slice_type = rng.randrange(3)
+        init_field = rng.randrange(3)
+        offset = rng.randrange(16)
+        entries, data, _ = encode_slice(rng, 0, qp, slice_type, init_field, 800, None)
+        beats = stream.pack_beats(stream.insert_emulation_prevention(data), offset)
+        found = None
+        for keep in range(len(beats) - 2, 0, -1):
+            replay.half = False
+            bins, done, cut = replay(0, qp, slice_type, init_field, entries,
+                                     stream.engine_view(beats[:keep], offset))
+            if cut and replay.half and entries[len(done)] >> 28 == cabac.REQ_BYP2:
+                found = (keep, bins, done)
+                break
+        if found is not None:
+            break
+    keep, bins, done = found
+    flags = [(int(index == 0), 0, beat) for index, beat in enumerate(beats[:keep])]
+    cases.append(('cut', qp, slice_type, init_field, offset, entries, flags, bins, done, ERR_TRUNCATED))
+
+    # whole input with no bs_in_last: the slice ends normally before the next first beat
+    qp = rng.randrange(10, 45)
+    slice_type = rng.randrange(3)
+    init_field = rng.randrange(3)
+    offset = rng.randrange(16)
+    entries, data, _ = encode_slice(rng, 0, qp, slice_type, init_field, 200, None)
+    beats = stream.pack_beats(stream.insert_emulation_prevention(data), offset)
+    flags = [(int(index == 0), 0, beat) for index, beat in enumerate(beats)]
+    bins, done, _ = replay(0, qp, slice_type, init_field, entries, stream.engine_view(beats, offset))
+    cases.append(('open', qp, slice_type, init_field, offset, entries, flags, bins, done, 0))
+
+    # an error half way, which discards the rest of the input, with and without bs_in_last
+    for last in (0, 1):
+        qp = rng.randrange(10, 45)
+        slice_type = rng.randrange(3)
+        init_field = rng.randrange(3)
+        offset = rng.randrange(16)
+        entries, data, _ = encode_slice(rng, 0, qp, slice_type, init_field, 800, None)
+        beats = stream.pack_beats(stream.insert_emulation_prevention(data), offset)
+        stop = len(entries) // 4
+        entries = entries[:stop] + [CMD | CTX_STOP << 28] + entries[stop:]
+        flags = [(int(index == 0), int(last and index == len(beats) - 1), beat) for index, beat in enumerate(beats)]
+        bins, done, _ = replay(0, qp, slice_type, init_field, entries, stream.engine_view(beats, offset))
+        cases.append(('stop', qp, slice_type, init_field, offset, entries, flags, bins, done, ERR_MALFORMED))
+    return cases[:count]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--slices', type=int, default=12)
+    parser.add_argument('--framing', type=int, default=4, help='slices with broken input framing')
     parser.add_argument('--out', default=os.path.join('tests', 'cases', 'unit_engine'))
     args = parser.parse_args()
     rng = random.Random(args.seed)
+    codes = []
 
     slices = []
     beats = []
@@ -140,6 +226,27 @@ def main():
             records.append(request_record(kind, (entry >> 16) & 0x1FF, entry & 0xFFFF))
             bins += {cabac.REQ_REG: 1, cabac.REQ_BYP1: 1, cabac.REQ_BYP2: 2, cabac.REQ_TERM: 1}.get(kind, 0)
         records.append(REC_SLICE_END << 24)
+        codes.append(0)
+
+    # each of these starts on the beat after the previous slice's input
+    for case in framing_slices(rng, args.framing):
+        _, qp, slice_type, init_field, offset, entries, flags, slice_bins, done, code = case
+        number = len(slices)
+        pipe = rng.randrange(4)
+        desc0 = ((pipe << 3) | (number % 64) << 7 | slice_type << 13 | offset << 16 | (qp & 0x7F) << 20
+                 | init_field << 27)
+        ps0 = 1920 << 1 | 1080 << 14 | 1 << 27
+        slices.append((desc0, 0, number, ps0, 0, 0, 0, 0, 0, 0, 0, len(beats), len(flags),
+                       len(entries_all), len(entries)))
+        entries_all.extend(entries)
+        beats.extend(flags)
+        records.append(REC_SLICE_START << 24 | number)
+        for entry in done:
+            kind = (entry >> 28) & 7
+            records.append(request_record(kind, (entry >> 16) & 0x1FF, entry & 0xFFFF))
+        records.append(REC_SLICE_END << 24 | code << 20)
+        bins += slice_bins
+        codes.append(code)
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, 'meta.hex'), 'w') as out:
@@ -156,6 +263,9 @@ def main():
     with open(os.path.join(args.out, 'script.hex'), 'w') as out:
         for entry in entries_all:
             out.write('%08x\n' % entry)
+    with open(os.path.join(args.out, 'codes.hex'), 'w') as out:
+        for code in codes:
+            out.write('%x\n' % code)
     with open(os.path.join(args.out, 'records.hex'), 'w') as out:
         for record in records:
             out.write('%08x\n' % record)

@@ -402,8 +402,9 @@ module h264_syntax_tb;
         model_abort = 1'b1;
         model_abort_code = ERR_TRUNCATED;
       end else if (cur_type == REQ_INIT && next_offset >= 510) begin
-        model_abort = 1'b1;
-        model_abort_code = ERR_MALFORMED;
+        // a start offset of 510 or 511 comes back as bit 0, as from the arithmetic decoder
+        model_bin_valid = 1'b1;
+        model_bin_value = 16'd1;
       end else begin
         model_bin_valid = 1'b1;
         model_bin_value = 16'(value);
@@ -449,7 +450,9 @@ module h264_syntax_tb;
         $display("ERROR: request issued while rec_room is low");
         protocol_errors++;
       end
+      // a failed engine start (INIT with bit 0 set) ends the slice, so only its req1 may be idle
       if (!use_arith && cur_valid && (cur_type == REQ_BYP2 || cur_type >= REQ_RAW)
+          && !(cur_type == REQ_INIT && !req1_valid)
           && (req0_valid != req1_valid || (req0_valid && {req0_type, req0_arg} != {req1_type, req1_arg}))) begin
         $display("ERROR: request after a value-free request depends on the value");
         protocol_errors++;
@@ -608,7 +611,8 @@ module h264_syntax_tb;
       load_contexts(fields[0]);
       rec_index = int'(fields[5]);
       rec_end = int'(fields[5] + fields[6]);
-      want_bins = int'(fields[7]);
+      // bit 31 marks a slice whose input ends without bs_in_last
+      want_bins = int'(fields[7][30:0]);
       bins_decoded = 0;
       bubbles = 0;
       mismatches = 0;

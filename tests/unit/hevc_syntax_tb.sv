@@ -190,6 +190,9 @@ module hevc_syntax_tb;
   int           stall_pct;
   int           room_pct;
   int           busy_cycles;
+  int           start_limit;
+  int           start_count;
+  int           first_bin;
   int           bins_decoded;
   int           bubbles;
   bit           short_of_bits;
@@ -302,8 +305,9 @@ module hevc_syntax_tb;
         abort = 1'b1;
         abort_code = ERR_TRUNCATED;
       end else if (cur_type == REQ_INIT && next_offset >= 510) begin
-        abort = 1'b1;
-        abort_code = ERR_MALFORMED;
+        // a start offset of 510 or 511 comes back as bit 0, as from the arithmetic decoder
+        bin_valid = 1'b1;
+        bin_value = 16'd1;
       end else begin
         bin_valid = 1'b1;
         bin_value = 16'(value);
@@ -497,6 +501,19 @@ module hevc_syntax_tb;
   int last_code [0:7];
   bit last_hevc [0:7];
 
+  // start to the first bin of the slice data
+  always @(posedge clk) begin
+    if (start) begin
+      start_count <= 0;
+      first_bin <= -1;
+    end else begin
+      start_count <= start_count + 1;
+      if (first_bin < 0 && bin_valid && cur_type <= REQ_TERM) begin
+        first_bin <= start_count;
+      end
+    end
+  end
+
   initial begin
     string cases;
     int slice_count;
@@ -517,6 +534,8 @@ module hevc_syntax_tb;
     if (!$value$plusargs("stall_pct=%d", stall_pct)) stall_pct = 0;
     if (!$value$plusargs("room_pct=%d", room_pct)) room_pct = 0;
     if (!$value$plusargs("busy=%d", busy_cycles)) busy_cycles = 24;
+    // the context copy runs beside the CTB address setup, so the first bin follows the copy closely
+    if (!$value$plusargs("start_limit=%d", start_limit)) start_limit = busy_cycles + 16;
     if (!$value$plusargs("trace=%d", only)) only = -1;
     trace = 0;
     $readmemh({cases, "/meta.hex"}, meta);
@@ -575,7 +594,8 @@ module hevc_syntax_tb;
         load_bytes(int'(fields[3]), int'(fields[4]), int'(fields[0][19:16]));
         rec_index = int'(fields[5]);
         rec_end = int'(fields[5] + fields[6]);
-        want_bins = int'(fields[7]);
+        // bit 31 marks a slice whose input ends without bs_in_last
+        want_bins = int'(fields[7][30:0]);
         bins_decoded = 0;
         bubbles = 0;
         mismatches = 0;
@@ -605,6 +625,10 @@ module hevc_syntax_tb;
         end
         if (bins_decoded != want_bins) begin
           $display("ERROR: slice %0d: %0d bins, expected %0d", s, bins_decoded, want_bins);
+          mismatches++;
+        end
+        if (!fields[0][15] && want_code == 0 && first_bin > start_limit) begin
+          $display("ERROR: slice %0d: first bin %0d cycles after start, limit %0d", s, first_bin, start_limit);
           mismatches++;
         end
         if (mismatches != 0) failed++;

@@ -110,11 +110,12 @@ module packer_tb;
     se_out_ready <= $urandom_range(99) < ready_percent;
   end
 
-  // the syntax decoder may still have a few records in flight after room drops
+  // the HEVC unit can still deliver six records after room drops
   int in_flight;
+  int late;
 
   task automatic send(input logic [31:0] record);
-    while (!rec_room && in_flight >= 3) begin
+    while (!rec_room && in_flight >= late) begin
       rec_valid = 1'b0;
       @(negedge clk);
       if (rec_room) begin
@@ -149,6 +150,9 @@ module packer_tb;
     end
     if (!$value$plusargs("ready=%d", ready_percent)) begin
       ready_percent = 60;
+    end
+    if (!$value$plusargs("late=%d", late)) begin
+      late = 6;
     end
     void'($urandom(seed));
     errors = 0;

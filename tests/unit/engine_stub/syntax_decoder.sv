@@ -71,6 +71,7 @@ module syntax_decoder
   int          flight_index;
   logic        flight;
   logic        failed;
+  logic [3:0]  stop_code;
 
   function automatic logic is_command(input int entry);
     return script[entry][31];
@@ -156,14 +157,23 @@ module syntax_decoder
           end
         end
         STUB_COMMAND: begin
-          ctx_cmd_valid <= 1'b1;
-          ctx_cmd <= script[index][30:28];
-          index <= index + 1;
-          state <= STUB_WAIT;
+          // command 7 ends the slice as malformed
+          if (script[index][30:28] == 3'd7) begin
+            failed <= 1'b1;
+            stop_code <= ERR_MALFORMED;
+            state <= STUB_END;
+          end
+          else begin
+            ctx_cmd_valid <= 1'b1;
+            ctx_cmd <= script[index][30:28];
+            index <= index + 1;
+            state <= STUB_WAIT;
+          end
         end
         STUB_RUN: begin
           if (abort) begin
             failed <= 1'b1;
+            stop_code <= abort_code;
             state <= STUB_END;
           end
           else if (bin_valid) begin
@@ -201,10 +211,10 @@ module syntax_decoder
         end
         STUB_END: begin
           rec_valid <= 1'b1;
-          rec_data <= {REC_SLICE_END, failed ? abort_code : 4'd0, 20'd0};
+          rec_data <= {REC_SLICE_END, failed ? stop_code : 4'd0, 20'd0};
           done <= 1'b1;
           error <= failed;
-          error_code <= failed ? abort_code : 4'd0;
+          error_code <= failed ? stop_code : 4'd0;
           state <= STUB_IDLE;
         end
         default: begin
