@@ -1,5 +1,5 @@
 module cabac_top #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 6
 ) (
   input  logic         clk,
   input  logic         axil_clk,

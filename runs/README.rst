@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner in the
+functional mode, with scan flops, clock gates, 5% OCV and 35 ps of setup uncertainty; before the
+clock tree the clocks are ideal. Overflow and DRC stay empty until a run reaches global and detailed
+routing. The record named in the last column gives the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - ``cabac_engine``
+     - global placement
+     - +42.4
+     - 0
+     - +11.5
+     - not run
+     - not run
+     - 6,970
+     - `first synthesis and placement <2026-12-20-first-placement.rst>`_
+   * - 1
+     - ``cabac_top``, 8 engines
+     - global placement
+     - +28.0
+     - 0
+     - +22.2
+     - not run
+     - not run
+     - 9,344
+     - `first synthesis and placement <2026-12-20-first-placement.rst>`_
