@@ -426,8 +426,8 @@ Registers
 
 The AXI4-Lite slave takes one access at a time. When a read and a write are presented in the same
 cycle, the write is taken first. Addresses are byte addresses of 32-bit words. A read of an unmapped
-address returns 0 with OKAY, and a write to one is ignored with OKAY. Write strobes other than all
-ones are treated as all ones.
+address returns 0 with OKAY, and a write to one is ignored with OKAY. A write changes only the bytes
+whose strobe is set. A write to DESC_PUSH or INIT_WRITE acts whatever its strobes.
 
 .. list-table::
    :header-rows: 1

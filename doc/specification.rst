@@ -27,7 +27,8 @@ syntax-element records for four reconstruction pipes. It is built in ASAP7 at 80
 
 ``NUM_ENGINES`` is a parameter of ``cabac_top``, planned at 8. The engines stand in two rows, so the
 only other legal value is 6. It is set once, after the first synthesis, to the value whose total cell
-count comes nearest 201,000. Throughput per
+count comes nearest 201,000. That synthesis gave about 39,000 cells per engine and 44,000 at the top,
+so ``NUM_ENGINES`` is 6 (about 279,000 cells), and these counts are the corrected planned sizes. Throughput per
 engine is required at every value. What is seen at the ports and registers is specified in the
 interface document (Interface of cabac_top).
 
@@ -229,7 +230,9 @@ Request types and cycle schedule
      - byte alignment after a terminate bin of 1, and the 9-bit engine restart
 
 No bubble is spent between bins of one element or between elements wherever the next request can be
-formed from the state before the bin in flight. These stalls are counted: 48 cycles at a slice start
+formed from the state before the bin in flight. The RTL spends a few more: about one cycle per HEVC
+coding unit, per transform node with inferred flags and per residual block, and one cycle before the
+sign of an H.264 coefficient whose level needs the longest suffix. These stalls are counted: 48 cycles at a slice start
 (40 context words and the engine start), 24 cycles at each wavefront storage point and at each
 context-image load or store, 48 cycles for a fresh initialization during a slice, one cycle at each
 macroblock or CTB start for the above-row read, and record back-pressure.
@@ -237,6 +240,21 @@ macroblock or CTB start for the above-row read, and record back-pressure.
 The reference model (``model/schedule.py``) applies this schedule to the bins of the mixed workload
 and predicts the throughput before the RTL exists. The figure measured on the RTL must agree within
 5%, or the difference is explained here.
+
+.. list-table:: Mixed workload, eight engines
+   :header-rows: 1
+
+   * - Source
+     - ``mixed_bins_per_engine_cycle``
+   * - schedule model, before the RTL (``python3 -m model.schedule``)
+     - 0.856
+   * - RTL, bench run ``+test=mixed`` in Verilator at commit ``e61191f``
+     - 0.825
+
+The RTL figure lies 3.6% below the prediction. The extra cycles are the bubbles named above and the
+slice starts, which the RTL measures at 48 cycles for H.264 and about 40 for HEVC when the next
+slice's set was prepared behind the running one, and 97 and about 70 cycles at an idle engine. The
+figure is bounded mostly by the uneven load of the engines: the busiest engine sets the window.
 
 Memories
 ~~~~~~~~
@@ -259,7 +277,7 @@ Memories
    * - neighbour row
      - ``fakeram_256x128``
      - 1
-     - above-row neighbour data, one word per 16 luma columns, 4096 columns
+     - above-row neighbour data for pictures up to 4096 luma samples wide
    * - prefetch window
      - ``fakeregfile_64x64``
      - 1
@@ -283,6 +301,23 @@ the engine's gated clock.
      - HEVC dependent-slice image (bank 0 only)
    * - 80 to 127
      - spare
+
+.. list-table:: Neighbour row word (128 bits)
+   :header-rows: 1
+
+   * - Codec
+     - Address
+     - Contents
+   * - H.264
+     - macroblock column (one word per 16 luma columns)
+     - bottom-row data of the macroblock above: ``mb_skip_flag``, macroblock class, intra chroma
+       mode not zero, ``transform_size_8x8_flag``, coded block pattern (luma bits and chroma), the
+       coded_block_flag bits of the bottom 4x4 luma blocks, both chroma blocks and the three DC
+       blocks, ``ref_idx`` greater than 0 per list and bottom 8x8 partition, and the absolute mvd
+       components (clipped to 6 bits) per list and bottom 4x4 block, 119 bits in all
+   * - HEVC
+     - CTB column
+     - ``cu_skip_flag`` and CtDepth of each 8-sample column of the CTB's bottom row, bits [23:0]
 
 The init table layout is part of the interface (Interface of cabac_top, Init tables). Both codecs
 need 190 of its 256 words: H.264 has 313 contexts in four init types at 8 pairs of (m, n) per word,
@@ -317,7 +352,8 @@ Both workloads were fixed before the RTL was written and are not tuned afterward
    bins are bypass bins. This run gives the activity for power and IR.
 
 ``+test=mixed`` (sustained mixed-stream workload)
-   Eight engines with three slices each, every engine alternating codec. Slice types I, P and B in
+   Every engine has three slices, alternating codec. The set holds slices for eight engines, and
+   with six engines those of engines 6 and 7 are left out, so that each engine keeps its own slices. Slice types I, P and B in
    the ratio 1:2:2, QP uniform in 22 to 37, 1920x1080 pictures, H.264 with ``transform_8x8_mode_flag``
    on for half the streams, HEVC with 64x64 CTBs and wavefronts for half the streams, every slice
    between 3,000 and 6,000 bins, all pipes always ready. The figure
