@@ -46,7 +46,9 @@ a domain must run while its reset is asserted, for at least four cycles.
    Only the AXI4-Lite slave is reset. An access that had reached the register file completes there,
    and its response is lost. Decoding goes on.
 
-Both resets at once are a full reset. After power-up, and after any reset that includes ``rst_n``,
+Both resets at once are a full reset. It holds both for at least eight cycles of ``clk`` and
+releases ``axil_rst_n`` no later than ``rst_n``, so that the register file never sees the slave's
+handshake before the slave has been reset. After power-up, and after any reset that includes ``rst_n``,
 software loads the init tables (after power-up and after a scan test) and the parameter sets, stops
 and drains the DMA, and writes ``CTRL.restart`` and ``CTRL.enable``. No slice is issued to an engine
 while the block is in the drop state.

@@ -38,8 +38,8 @@ module pipe_end_buffer #(
       out_valid[pipe] = present_valid[pipe] & rst_n_ports;
       taken[pipe] = out_valid[pipe] & port_ready[8 * pipe + int'(present_engine[pipe])];
       out_data[128 * pipe +: 128] = present_beat[pipe][127:0];
-      out_first[pipe] = present_beat[pipe][128];
-      out_last[pipe] = present_beat[pipe][129];
+      out_first[pipe] = present_beat[pipe][128] & out_valid[pipe];
+      out_last[pipe] = present_beat[pipe][129] & out_valid[pipe];
       out_engine[3 * pipe +: 3] = present_engine[pipe];
       for (int engine = 0; engine < NUM_ENGINES; engine++) begin
         pop[engine] = pop[engine] | (taken[pipe] & (present_engine[pipe] == 3'(engine)));
