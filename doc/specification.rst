@@ -241,17 +241,27 @@ The reference model (``model/schedule.py``) applies this schedule to the bins of
 and predicts the throughput before the RTL exists. The figure measured on the RTL must agree within
 5%, or the difference is explained here.
 
-.. list-table:: Mixed workload, eight engines
+.. list-table:: Mixed workload
    :header-rows: 1
 
    * - Source
+     - Engines
      - ``mixed_bins_per_engine_cycle``
    * - schedule model, before the RTL (``python3 -m model.schedule``)
+     - 8
      - 0.856
    * - RTL, bench run ``+test=mixed`` in Verilator at commit ``e61191f``
+     - 8
      - 0.825
+   * - schedule model (``python3 -m model.schedule --engines 6``)
+     - 6
+     - 0.864
+   * - RTL, bench run ``+test=mixed`` in Verilator and the four-state simulator, commit ``ef37b6e``
+       with the bench of the next commit
+     - 6
+     - 0.834
 
-The RTL figure lies 3.6% below the prediction. The extra cycles are the bubbles named above and the
+The RTL figures lie 3.4% to 3.6% below the predictions. The extra cycles are the bubbles named above and the
 slice starts, which the RTL measures at 48 cycles for H.264 and about 40 for HEVC when the next
 slice's set was prepared behind the running one, and 97 and about 70 cycles at an idle engine. The
 figure is bounded mostly by the uneven load of the engines: the busiest engine sets the window.

@@ -20,6 +20,10 @@ SEED = 20240611
 SLICE_BINS_LOW = 3000
 SLICE_BINS_HIGH = 6000
 
+# bit 31 of the bins field in slices.hex marks a slice cut short. Its last beat goes without
+# bs_in_last, and the engine's next slice, which starts with bs_in_first, ends its input.
+OPEN_END = 1 << 31
+
 
 class GenerationError(Exception):
     pass
@@ -72,7 +76,7 @@ class CaseSet:
         return encode_slice(desc.words(), pset.words(), self.encoder_states[desc.engine], source,
                             allow_error=allow_error)
 
-    def emit(self, desc, escaped, expected=None, code=ERR_NONE):
+    def emit(self, desc, escaped, expected=None, code=ERR_NONE, open_end=False):
         pset = self.psets[desc.pset]
         beats = pack_beats(escaped, desc.byte_offset)
         view = engine_view(beats, desc.byte_offset)
@@ -86,7 +90,7 @@ class CaseSet:
                                                    len(expected.records), result.bins, expected.bins))
         words = desc.words()
         self.slices.append((words[0], words[1], words[2], len(self.beats), len(beats), len(self.records),
-                            len(result.records), result.bins))
+                            len(result.records), result.bins | (OPEN_END if open_end else 0)))
         self.beats.extend(beats)
         self.records.extend(word(kind, value) for kind, value in result.records)
         return result
@@ -121,7 +125,7 @@ class CaseSet:
                 out.write('%08x\n' % record)
 
     def summary(self):
-        bins = [fields[7] for fields in self.slices]
+        bins = [fields[7] & ~OPEN_END for fields in self.slices]
         return '%-10s %3d slices %6d beats %7d records  bins per slice %d..%d, total %d' % (
             self.name, len(self.slices), len(self.beats), len(self.records), min(bins), max(bins),
             sum(bins))
@@ -334,6 +338,15 @@ def build_errors(seed):
     result = case.encode(desc, hevc_source(qp, SLICE_B, segment_ctbs=3))
     case.emit(desc, insert_emulation_prevention(result.data), code=ERR_DEPENDENT_ORDER)
     good_hevc(7, 17)
+
+    # input cut short after half its beats, with the engine's next slice right behind it
+    qp = 29
+    desc = case.descriptor(3, 1, SLICE_P, qp, stream=18)
+    result = case.encode(desc, hevc_source(qp, SLICE_P, target_bins=1200))
+    escaped = insert_emulation_prevention(result.data)
+    kept = len(pack_beats(escaped, desc.byte_offset)) // 2
+    case.emit(desc, escaped[:16 * kept - desc.byte_offset], code=ERR_TRUNCATED, open_end=True)
+    good_hevc(3, 19)
     return case
 
 

@@ -7,6 +7,7 @@ from .cabac import (REQ_REG, REQ_BYP1, REQ_BYP2, REQ_TERM, REQ_RAW, REQ_ALIGN, R
                     EV_CTX)
 from .decoder import EngineState, decode_slice
 from .descriptor import Descriptor
+from .generate import OPEN_END
 from .hevc import CTX_STORE_WPP, CTX_LOAD_WPP, CTX_STORE_DEP, CTX_LOAD_DEP, CTX_INIT_FRESH
 from .stream import engine_view
 
@@ -91,18 +92,24 @@ def predict(folder, engines=8, verbose=True):
     engine_free = [0] * 8
     engine_loaded = [None] * 8
     finish = 0
+    pushes = 0
     for number, fields in enumerate(slices):
         desc = Descriptor.from_words(fields[:3])
+
+        # a build with fewer engines leaves out the other engines' slices, as the bench does
+        if desc.engine >= engines:
+            continue
         pset = psets[8 * desc.pset:8 * desc.pset + 8]
         view = engine_view(beats[fields[3]:fields[3] + fields[4]], desc.byte_offset)
         result = decode_slice(fields[:3], pset, states[desc.engine], view, log=True)
-        if result.bins != fields[7]:
-            raise ValueError('slice %d: %d bins decoded, %d in slices.hex' % (number, result.bins, fields[7]))
+        if result.bins != fields[7] & ~OPEN_END:
+            raise ValueError('slice %d: %d bins decoded, %d in slices.hex' % (number, result.bins, fields[7] & ~OPEN_END))
         total_bins += result.bins
         cycles = slice_cycles(result.log, requests, bins, stalls)
 
         # queue, descriptor bus and the engine's running and loaded places
-        pushed = number * PUSH_CYCLES
+        pushed = pushes * PUSH_CYCLES
+        pushes += 1
         sent = max(pushed, command_free, engine_loaded[desc.engine] or 0)
         command_free = sent + COMMAND_WORDS
         received = sent + COMMAND_WORDS
@@ -130,8 +137,9 @@ def predict(folder, engines=8, verbose=True):
 def main(argv=None):
     parser = argparse.ArgumentParser(description='predict bins per engine cycle from the cycle schedule')
     parser.add_argument('folder', nargs='?', default=os.path.join('tests', 'cases', 'mixed'))
+    parser.add_argument('--engines', type=int, default=8, choices=(6, 8))
     args = parser.parse_args(argv)
-    predict(args.folder)
+    predict(args.folder, engines=args.engines)
     return 0
 
 

@@ -14,6 +14,10 @@ module cabac_tb;
   localparam int F_RECORD_COUNT = 6;
   localparam int F_BINS = 7;
 
+  // bit 31 of the bins field marks a slice cut short. Its last beat goes without bs_in_last, and the
+  // engine's next slice, which starts with bs_in_first, ends its input.
+  localparam logic [31:0] OPEN_END = 32'h8000_0000;
+
   // the third edge that samples rst_n low is the first that must see quiet ports
   localparam int RESET_LATENCY = 3;
   localparam int RELEASE_LIMIT = 8;
@@ -238,6 +242,14 @@ module cabac_tb;
 
   function automatic logic [31:0] slice_field(input int slice, input int field);
     return slice_mem[slice][32*field +: 32];
+  endfunction
+
+  function automatic logic [31:0] slice_bins(input int slice);
+    return slice_field(slice, F_BINS) & ~OPEN_END;
+  endfunction
+
+  function automatic bit slice_open_end(input int slice);
+    return (slice_field(slice, F_BINS) & OPEN_END) != 32'h0;
   endfunction
 
   function automatic logic [31:0] slice_end_record(input int slice);
@@ -623,7 +635,7 @@ module cabac_tb;
     next_engine = 3'(chosen);
     next_data = beat_mem[slice_field(slice, F_FIRST_BEAT) + position];
     next_first = (position == 0);
-    next_last = (position == int'(slice_field(slice, F_BEAT_COUNT)) - 1);
+    next_last = (position == int'(slice_field(slice, F_BEAT_COUNT)) - 1) && !slice_open_end(slice);
   endfunction
 
   function automatic void choose_pipe_ready();
@@ -725,6 +737,7 @@ module cabac_tb;
   logic [31:0] reply_read_data;
   int reply_ticket;
   logic [3:0] write_strobe;
+  logic [3:0] push_strobe;
 
   bit master_busy;
   int master_slot;
@@ -980,15 +993,27 @@ module cabac_tb;
     return int'(desc0[4:3]);
   endfunction
 
+  // the throughput sets keep every present engine to its own slices, so the mixed figure stays per engine
   function automatic void add_set_jobs();
     int job;
+    int left_out;
+    bit per_engine;
     logic [31:0] desc0;
+    per_engine = set_name == "workload" || set_name == "mixed" || set_name == "two_busy";
+    left_out = 0;
     for (int slice = 0; slice < set_slices; slice++) begin
       desc0 = slice_field(slice, F_DESC0);
       if (int'(desc0[2:0]) >= num_engines) begin
+        if (per_engine) begin
+          left_out++;
+          continue;
+        end
         note($sformatf("slice %0d moved from engine %0d to %0d", slice, desc0[2:0], set_engine(slice)));
       end
       job = add_job(slice, set_engine(slice), set_pipe(slice));
+    end
+    if (per_engine) begin
+      note($sformatf("%0d slices of engines at or above NUM_ENGINES = %0d left out", left_out, num_engines));
     end
   endfunction
 
@@ -1018,7 +1043,7 @@ module cabac_tb;
     pipe_list[key][pipe_tail[key]] = job;
     pipe_tail[key]++;
     expect_slices[engine]++;
-    expect_bins[engine] = expect_bins[engine] + slice_field(slice, F_BINS);
+    expect_bins[engine] = expect_bins[engine] + slice_bins(slice);
     code = slice_error_code(slice);
     if (code != ERR_NONE) begin
       expect_errors[engine]++;
@@ -1028,7 +1053,9 @@ module cabac_tb;
     write_ok(REG_DESC0, job_desc0[job]);
     write_ok(REG_DESC1, slice_field(slice, F_DESC1));
     write_ok(REG_DESC2, slice_field(slice, F_DESC2));
+    write_strobe = push_strobe;
     write_done(REG_DESC_PUSH, 32'h1);
+    write_strobe = 4'hF;
     job_push_cycle[job] = cycle;
 
     job_released[job] = 1'b1;
@@ -1208,6 +1235,9 @@ module cabac_tb;
       if (record[31:24] !== REC_SLICE_END || record[19:0] !== 20'h0) begin
         fail($sformatf("test data %s: slice %0d ends with %h, not SLICE_END", name, slice, record));
       end
+      if (slice_open_end(slice) && record[23:20] !== ERR_TRUNCATED) begin
+        fail($sformatf("test data %s: slice %0d is cut short but ends with code %0d", name, slice, record[23:20]));
+      end
     end
     // waits allow a fifth of a bin per cycle on the busiest engine
     for (int engine = 0; engine < 8; engine++) begin
@@ -1215,7 +1245,7 @@ module cabac_tb;
     end
     for (int slice = 0; slice < set_slices; slice++) begin
       desc0 = slice_field(slice, F_DESC0);
-      engine_bins[desc0[2:0]] += slice_field(slice, F_BINS);
+      engine_bins[desc0[2:0]] += slice_bins(slice);
     end
     work_limit = 0;
     for (int engine = 0; engine < 8; engine++) begin
@@ -1547,36 +1577,71 @@ module cabac_tb;
     int replay [$];
     int first_job;
     int job;
+    int cut_jobs;
     bit bad_tag_tested;
+    longint start;
     add_set_jobs();
+
+    // a slice cut short needs a later slice on its engine to end its input
+    cut_jobs = 0;
+    for (int cut = 0; cut < job_total; cut++) begin
+      if (!slice_open_end(job_slice[cut])) begin
+        continue;
+      end
+      cut_jobs++;
+      job = cut + 1;
+      while (job < job_total && job_engine[job] != job_engine[cut]) begin
+        job++;
+      end
+      if (job >= job_total) begin
+        fail($sformatf("errors set: %s is cut short and has no later slice on its engine", job_name(cut)));
+      end
+      note($sformatf("%s sends %0d beats without bs_in_last, %s follows", job_name(cut),
+                     slice_field(job_slice[cut], F_BEAT_COUNT), job_name(job)));
+    end
+    if (cut_jobs == 0) begin
+      fail("errors set has no slice cut short");
+    end
+
     dma_mode = DMA_JOBS;
     push_jobs(0, job_total);
-    wait_for_jobs(work_limit);
 
-    // bad tag
+    // beats tagged with a missing engine, among the slices' beats
     bad_tag_tested = 1'b0;
     if (num_engines < 8) begin
-      bad_tag_left = 5;
       bad_tag_moved = 0;
-      wait_clk(400);
+      bad_tag_left = 5;
+    end else begin
+      note("bad tag check skipped: NUM_ENGINES is 8");
+    end
+    wait_for_jobs(work_limit);
+    if (num_engines < 8) begin
+      start = cycle;
+      while (bad_tag_left > 0 && cycle - start < 400) begin
+        @(posedge clk);
+      end
       if (bad_tag_moved != 5) begin
         fail($sformatf("%0d of 5 beats with a tag at or above NUM_ENGINES moved", bad_tag_moved));
       end
       idle_axil(8);
       expect_register(REG_BAD_TAG_COUNT, 32'hFFFF_FFFF, 32'd5, "BAD_TAG_COUNT");
       bad_tag_tested = 1'b1;
-    end else begin
-      note("bad tag check skipped: NUM_ENGINES is 8");
     end
 
-    // push naming a missing engine
+    // pushes naming missing engines, with dispatch held off so that a kept one stays in the queue
     if (num_engines < 8) begin
-      write_ok(REG_DESC0, {job_desc0[0][31:3], 3'(num_engines)});
-      axil_write(REG_DESC_PUSH, 32'h1, response);
-      if (response !== RESP_SLVERR) begin
-        fail($sformatf("DESC_PUSH naming engine %0d answered %b, expected SLVERR", num_engines, response));
+      write_ok(REG_CTRL, 32'h0);
+      for (int engine = num_engines; engine < 8; engine++) begin
+        write_ok(REG_DESC0, {job_desc0[0][31:3], 3'(engine)});
+        axil_write(REG_DESC_PUSH, 32'h1, response);
+        if (response !== RESP_SLVERR) begin
+          fail($sformatf("DESC_PUSH naming engine %0d answered %b, expected SLVERR", engine, response));
+        end
       end
-      expect_register(REG_STATUS, 32'h3F << 8, 32'h0, "queue count after a push to a missing engine");
+      expect_register(REG_STATUS, 32'h3F << 8, 32'h0, "queue count after pushes to missing engines");
+      write_ok(REG_CTRL, 32'h1);
+    end else begin
+      note("push to a missing engine skipped: NUM_ENGINES is 8");
     end
 
     // queue overflow with dispatch held off
@@ -1748,8 +1813,14 @@ module cabac_tb;
         job = add_job(slice, set_engine(slice), (set_pipe(slice) + 1) % 4);
       end
     end
+    if (job_total - first_copy < 2) begin
+      fail("basic set has fewer than two slices to replay");
+    end
     dma_mode = DMA_JOBS;
     push_jobs(0, first_copy);
+
+    // pipes held, so that the engines keep their slices through the register checks
+    set_all_ready(READY_HOLD, 0);
 
     // same-cycle write and read, write first
     same_cycle_write_read(REG_IRQ_ENABLE, 32'h0, data);
@@ -1761,11 +1832,19 @@ module cabac_tb;
       fail($sformatf("read beside a write of %h to IRQ_ENABLE returned %h", IRQ_ALL, data));
     end
 
-    // partial strobes count as full ones
+    // partial strobes change only their own bytes
+    write_ok(REG_DESC2, 32'h1122_3344);
+    write_strobe = 4'b0101;
+    write_ok(REG_DESC2, 32'hAABB_CCDD);
+    write_strobe = 4'b1110;
+    write_ok(REG_CTRL, 32'h0);
     write_strobe = 4'b0001;
     write_ok(REG_IRQ_ENABLE, 32'h0);
     write_strobe = 4'hF;
-    expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after a write with strobe 0001");
+    expect_register(REG_DESC2, 32'hFFFF_FFFF, 32'h11BB_33DD, "DESC2 after a write with strobe 0101");
+    expect_register(REG_CTRL, 32'h3, 32'h1, "CTRL after a write of 0 with strobe 1110");
+    expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, IRQ_ALL & 32'hFFFF_FF00,
+                    "IRQ_ENABLE after a write of 0 with strobe 0001");
     set_irq_enable(IRQ_ALL);
 
     // a parameter set named by a queued or running slice cannot be written
@@ -1784,23 +1863,44 @@ module cabac_tb;
       end
     end
 
-    // rewrite an init word while slices run
+    // rewrite init word 0 with its own contents while slices run, with no strobe set
     write_ok(REG_INIT_ADDR, 32'd0);
     for (int part = 0; part < 4; part++) begin
       write_ok(REG_INIT_DATA0 + 12'(4 * part), init_mem[0][32*part +: 32]);
     end
-    write_ok(REG_INIT_WRITE, 32'h1);
+    write_strobe = 4'b0000;
+    write_ok(REG_INIT_WRITE, 32'h0);
+    write_strobe = 4'hF;
     read_ok(REG_STATUS, data);
-    if (data[STATUS_INIT_PENDING] && jobs_done + 4 < first_copy) begin
+    if (data[7:0] == 8'h0) begin
+      note("no engine busy at the init write, so the pending word was not tried");
+    end else if (!data[STATUS_INIT_PENDING]) begin
+      fail($sformatf("STATUS %h after INIT_WRITE with engines busy, expected init pending", data));
+    end else begin
       axil_write(REG_INIT_WRITE, 32'h1, response);
       if (response !== RESP_SLVERR) begin
         fail($sformatf("INIT_WRITE while STATUS.init_pending answered %b, expected SLVERR", response));
       end
-    end else begin
-      note("init broadcast finished at once, so SLVERR on a second INIT_WRITE was not tried");
-    end
 
-    push_jobs(first_copy, job_total);
+      // a word sent from the live registers would spoil word 0 or word 160, which the H.264 and HEVC
+      // I slices pushed next read
+      write_ok(REG_INIT_ADDR, 32'd160);
+      for (int part = 0; part < 4; part++) begin
+        write_ok(REG_INIT_DATA0 + 12'(4 * part), ~init_mem[0][32*part +: 32]);
+      end
+      read_ok(REG_STATUS, data);
+      if (!data[STATUS_INIT_PENDING]) begin
+        note("init word sent before INIT_ADDR and INIT_DATA were rewritten");
+      end
+    end
+    set_all_ready(READY_BURST, 8);
+
+    push_strobe = 4'b0000;
+    push_jobs(first_copy, first_copy + 1);
+    push_strobe = 4'b0010;
+    push_jobs(first_copy + 1, first_copy + 2);
+    push_strobe = 4'hF;
+    push_jobs(first_copy + 2, job_total);
     wait_for_jobs(work_limit);
     wait_init_idle();
   endtask
@@ -1833,6 +1933,7 @@ module cabac_tb;
     queue_tail = 0;
     reply_ticket = 0;
     write_strobe = 4'hF;
+    push_strobe = 4'hF;
     expect_overflow = 1'b0;
     expect_bad_tag = 1'b0;
     test_mode = 1'b0;

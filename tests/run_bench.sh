@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 simulator=${1:-verilator}
 test=${2:-basic}
 shift $(( $# < 2 ? $# : 2 ))
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # rtl file list: rtl/files.f where it exists, else every source under rtl/ with the packages first
@@ -29,10 +29,11 @@ cat tb/bench.f >> "$build/files.f"
 case "$simulator" in
   verilator)
     binary=$build/obj/cabac_tb
+    jobs=$(( $(nproc) < 8 ? $(nproc) : 8 ))
     sources=$(sed 's/^-v //' "$build/files.f")
     if [ ! -x "$binary" ] || [ -n "$(find $sources -newer "$binary")" ]; then
       verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module cabac_tb \
-        -Mdir "$build/obj" -o cabac_tb -j "$(nproc)" -f "$build/files.f" > "$build/verilator.log" 2>&1 \
+        -Mdir "$build/obj" -o cabac_tb -j "$jobs" -f "$build/files.f" > "$build/verilator.log" 2>&1 \
         || { tail -30 "$build/verilator.log"; exit 1; }
     fi
     log=$build/$test.log
