@@ -256,8 +256,7 @@ and predicts the throughput before the RTL exists. The figure measured on the RT
    * - schedule model (``python3 -m model.schedule --engines 6``)
      - 6
      - 0.864
-   * - RTL, bench run ``+test=mixed`` in Verilator and the four-state simulator, commit ``ef37b6e``
-       with the bench of the next commit
+   * - RTL, bench run ``+test=mixed`` in Verilator and the four-state simulator, commit ``95d687d``
      - 6
      - 0.834
 
