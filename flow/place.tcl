@@ -7,14 +7,14 @@ sta::with_output_to_variable sdc_log { read_sdc $::env(SDC_FILE) }
 puts -nonewline $sdc_log
 check_constraints $sdc_log
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
 # first placement, then the chains are stitched by location and the design placed again
-buffer_ports
+# ports are buffered once the chains reach them
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
+buffer_ports
 source flow/supplies.tcl
 global_placement -timing_driven -density $place_density -incremental
 

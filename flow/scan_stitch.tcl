@@ -77,21 +77,45 @@ proc add_lockup {chain number source net} {
 }
 
 # stitching
-# each chain follows what already drives its output port (a tie in a block, the engines' chains
-# at the top), with a lockup latch on the launching clock wherever the tree changes
+# a chain follows an engine's chain where one drives the output port (at the top), and starts at
+# its scan input otherwise; the constant that the RTL put on the output port is then removed
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc remove_dead_cone {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {[llength $inputs] != 1} return
+    set net [lindex $inputs 0]
+  }
+}
+
 set record [open $::env(OUT)_chains.txt w]
 set lockups 0
 dict for {chain members} $chains {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set head [$port getNet]
-  set tied 0
-  foreach iterm [$head getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
-  }
-  if {$tied || [llength [$head getITerms]] == 0} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  } else {
+  set driver [net_driver $head]
+  set from_block [expr {$driver ne "" && [[[$driver getInst] getMaster] isBlock]}]
+  if {$from_block} {
     set net $head
+  } else {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   }
   set previous ""
   foreach member $members {
@@ -120,10 +144,7 @@ dict for {chain members} $chains {
 
   $port disconnect
   $port connect $net
-  if {$tied && [llength [$head getITerms]] + [llength [$head getBTerms]] <= 1} {
-    foreach iterm [$head getITerms] { odb::dbInst_destroy [$iterm getInst] }
-    odb::dbNet_destroy $head
-  }
+  if {!$from_block} { remove_dead_cone $head }
 }
 close $record
 puts "scan chains: [dict size $chains], lengths [lmap {chain members} $chains {llength $members}], lockup latches $lockups"

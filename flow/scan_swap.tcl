@@ -46,6 +46,28 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# leaf clock gates from synthesis come with their test enable tied low, which would stop their
+# flops in shift, so the test enable joins scan_en; the root gate keeps test_mode
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  set tied 0
+  if {$net eq "NULL"} {
+    set tied 1
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    }
+  }
+  if {!$tied} continue
+  if {$net ne "NULL"} { $test_enable disconnect }
+  $test_enable connect $scan_enable
+  incr opened
+}
+puts "leaf clock gates opened by scan_en: $opened"
+
 source flow/supplies.tcl
 check_supplies $block
 write_db $::env(OUT).odb
