@@ -557,8 +557,8 @@ module h264_step
     next_block = enter_block(s, cat, blk, eos);
   endfunction
 
-  function automatic state_t after_cbp(input state_t s);
-    if (s.cbp[3:0] != 4'd0 && t8mode && !s.inxn && s.nosub && (!s.bdir || d8inf)) begin
+  function automatic state_t after_cbp(input state_t s, input logic transform8, input logic direct8);
+    if (s.cbp[3:0] != 4'd0 && transform8 && !s.inxn && s.nosub && (!s.bdir || direct8)) begin
       after_cbp = t8_entry(s);
     end else if (s.cbp != 6'd0) begin
       after_cbp = qpd_entry(s);
@@ -1232,7 +1232,7 @@ module h264_step
           rvalid = 1'b1;
           rkind = REC_H264_CODED_BLOCK_PATTERN;
           rval = {10'd0, nx.cbp};
-          nx = after_cbp(nx);
+          nx = after_cbp(nx, t8mode, d8inf);
         end
       end
 

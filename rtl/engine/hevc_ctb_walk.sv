@@ -75,6 +75,10 @@ module hevc_ctb_walk (
   assign row_end = row_bd_q[{1'b0, row_q} + 4'd1];
   assign tile_width = column_end - column_start;
 
+  // row start bits for the multiply steps, padded so that every step count has a bit
+  logic [15:0] multiply_bits;
+  assign multiply_bits = {7'd0, row_start_bd};
+
   // tile column of column W - 2, for the storage rule at a row start
   logic [2:0] column_of_second_last;
   always_comb begin
@@ -207,7 +211,7 @@ module hevc_ctb_walk (
           state_q <= S_MULTIPLY;
         end
         S_MULTIPLY: begin
-          if (row_start_bd[8 - step_q[3:0]]) begin
+          if (multiply_bits[4'd8 - step_q[3:0]]) begin
             multiply_q <= {multiply_q[14:0], 1'b0} + {7'd0, width_ctbs_q};
           end
           else begin

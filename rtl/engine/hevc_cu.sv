@@ -261,6 +261,73 @@ module hevc_cu
   state_t idle_step;
   state_t state_d;
 
+  // slice settings and mode unit inputs that the step functions read
+  typedef struct packed {
+    logic amp_enabled;
+    logic bypass_enabled;
+    logic [5:0] chroma_mode;
+    logic [2:0] depth_inter;
+    logic [2:0] depth_intra;
+    logic [2:0] log2_max_pcm;
+    logic [2:0] log2_max_tb;
+    logic [2:0] log2_min_cb;
+    logic [2:0] log2_min_pcm;
+    logic [2:0] log2_min_qg;
+    logic [2:0] log2_min_tb;
+    logic [2:0] max_merge_cand;
+    logic mode_room;
+    logic modes_ready;
+    logic mvd_l1_zero;
+    logic [4:0] num_ref_l0;
+    logic [4:0] num_ref_l1;
+    logic [4:0] pcm_bits_chroma;
+    logic [4:0] pcm_bits_luma;
+    logic pcm_enabled;
+    logic [12:0] pic_height;
+    logic [12:0] pic_width;
+    logic [23:0] pu_modes;
+    logic qp_delta_enabled;
+    logic [5:0] qp_delta_limit;
+    logic sign_hiding_enabled;
+    logic skip_enabled;
+    logic slice_b;
+    logic slice_intra;
+  } inputs_t;
+
+  inputs_t inputs;
+
+  always_comb begin
+    inputs.amp_enabled = amp_enabled;
+    inputs.bypass_enabled = bypass_enabled;
+    inputs.chroma_mode = chroma_mode;
+    inputs.depth_inter = depth_inter;
+    inputs.depth_intra = depth_intra;
+    inputs.log2_max_pcm = log2_max_pcm;
+    inputs.log2_max_tb = log2_max_tb;
+    inputs.log2_min_cb = log2_min_cb;
+    inputs.log2_min_pcm = log2_min_pcm;
+    inputs.log2_min_qg = log2_min_qg;
+    inputs.log2_min_tb = log2_min_tb;
+    inputs.max_merge_cand = max_merge_cand;
+    inputs.mode_room = mode_room;
+    inputs.modes_ready = modes_ready;
+    inputs.mvd_l1_zero = mvd_l1_zero;
+    inputs.num_ref_l0 = num_ref_l0;
+    inputs.num_ref_l1 = num_ref_l1;
+    inputs.pcm_bits_chroma = pcm_bits_chroma;
+    inputs.pcm_bits_luma = pcm_bits_luma;
+    inputs.pcm_enabled = pcm_enabled;
+    inputs.pic_height = pic_height;
+    inputs.pic_width = pic_width;
+    inputs.pu_modes = pu_modes;
+    inputs.qp_delta_enabled = qp_delta_enabled;
+    inputs.qp_delta_limit = qp_delta_limit;
+    inputs.sign_hiding_enabled = sign_hiding_enabled;
+    inputs.skip_enabled = skip_enabled;
+    inputs.slice_b = slice_b;
+    inputs.slice_intra = slice_intra;
+  end
+
   // the step functions take the whole state
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [12:0] regular(input logic [8:0] context_index);
@@ -339,7 +406,7 @@ module hevc_cu
   endfunction
 
   // quadtree node, ITU-T H.265 clause 7.3.8.4
-  function automatic state_t node(input state_t s);
+  function automatic state_t node(input state_t s, input inputs_t inputs);
     state_t t;
     logic [13:0] right;
     logic [13:0] bottom;
@@ -350,8 +417,9 @@ module hevc_cu
     size = 7'd1 << s.log2;
     right = {1'b0, s.ctb_x} + {8'd0, s.x0} + {7'd0, size};
     bottom = {1'b0, s.ctb_y} + {8'd0, s.y0} + {7'd0, size};
-    split_coded = (right <= {1'b0, pic_width}) && (bottom <= {1'b0, pic_height}) && (s.log2 > log2_min_cb);
-    if (qp_delta_enabled && s.log2 >= log2_min_qg) begin
+    split_coded = (right <= {1'b0, inputs.pic_width}) && (bottom <= {1'b0, inputs.pic_height})
+                  && (s.log2 > inputs.log2_min_cb);
+    if (inputs.qp_delta_enabled && s.log2 >= inputs.log2_min_qg) begin
       t.qp_coded = 1'b0;
     end
     context_index = CTX_SPLIT_CU;
@@ -364,11 +432,11 @@ module hevc_cu
     if (split_coded) begin
       t = bin_phase(t, B_SPLIT_CU, regular(context_index));
     end
-    else if (s.log2 > log2_min_cb) begin
+    else if (s.log2 > inputs.log2_min_cb) begin
       t = push_node(t);
     end
     else begin
-      t = cu_start(t);
+      t = cu_start(t, inputs);
     end
     node = t;
   endfunction
@@ -384,7 +452,7 @@ module hevc_cu
   endfunction
 
   // next quadtree node after a coding unit, one sibling or one level per cycle
-  function automatic state_t walk(input state_t s);
+  function automatic state_t walk(input state_t s, input inputs_t inputs);
     state_t t;
     logic [1:0] index;
     logic [1:0] sibling;
@@ -418,7 +486,7 @@ module hevc_cu
       t.child[2 * s.depth +: 2] = sibling;
       t.x0 = parent_x + (sibling[0] ? half : 6'd0);
       t.y0 = parent_y + (sibling[1] ? half : 6'd0);
-      if (sibling_x < {1'b0, pic_width} && sibling_y < {1'b0, pic_height}) begin
+      if (sibling_x < {1'b0, inputs.pic_width} && sibling_y < {1'b0, inputs.pic_height}) begin
         t.phase = W_NODE;
       end
     end
@@ -426,26 +494,26 @@ module hevc_cu
   endfunction
 
   // coding unit, ITU-T H.265 clause 7.3.8.5
-  function automatic state_t cu_start(input state_t s);
+  function automatic state_t cu_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     t.bypass = 1'b0;
     t.skip = 1'b0;
-    t.intra = slice_intra;
+    t.intra = inputs.slice_intra;
     t.pcm = 1'b0;
     t.part = PART_2NX2N;
     t.merge0 = 1'b0;
     t.pu = 2'd0;
-    if (bypass_enabled) begin
+    if (inputs.bypass_enabled) begin
       t = bin_phase(t, B_BYPASS, regular(CTX_TRANSQUANT_BYPASS));
     end
     else begin
-      t = skip_flag(t);
+      t = skip_flag(t, inputs);
     end
     cu_start = t;
   endfunction
 
-  function automatic state_t skip_flag(input state_t s);
+  function automatic state_t skip_flag(input state_t s, input inputs_t inputs);
     state_t t;
     logic [8:0] context_index;
     t = s;
@@ -456,45 +524,46 @@ module hevc_cu
     if (up_ok(s, s.y0) && s.up_skip[s.x0[5:3]]) begin
       context_index = context_index + 9'd1;
     end
-    if (!slice_intra) begin
+    if (!inputs.slice_intra) begin
       t = bin_phase(t, B_SKIP, regular(context_index));
     end
     else begin
-      t = part_mode_start(t);
+      t = part_mode_start(t, inputs);
     end
     skip_flag = t;
   endfunction
 
-  function automatic state_t part_mode_start(input state_t s);
+  function automatic state_t part_mode_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     t.count = 5'd0;
-    if (!s.intra || s.log2 == log2_min_cb) begin
+    if (!s.intra || s.log2 == inputs.log2_min_cb) begin
       t = bin_phase(t, B_PART, regular(CTX_PART_MODE));
     end
     else begin
-      t = intra_start(t);
+      t = intra_start(t, inputs);
     end
     part_mode_start = t;
   endfunction
 
-  function automatic state_t intra_start(input state_t s);
+  function automatic state_t intra_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
-    if (s.part == PART_2NX2N && pcm_enabled && s.log2 >= log2_min_pcm && s.log2 <= log2_max_pcm) begin
+    if (s.part == PART_2NX2N && inputs.pcm_enabled
+        && s.log2 >= inputs.log2_min_pcm && s.log2 <= inputs.log2_max_pcm) begin
       t = bin_phase(t, B_PCM_FLAG, plain(REQ_TERM, 9'd0));
     end
     else begin
-      t = prev_start(t);
+      t = prev_start(t, inputs);
     end
     intra_start = t;
   endfunction
 
-  function automatic state_t prev_start(input state_t s);
+  function automatic state_t prev_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     t.pu = 2'd0;
-    if (mode_room) begin
+    if (inputs.mode_room) begin
       t = bin_phase(t, B_PREV, regular(CTX_PREV_INTRA));
     end
     else begin
@@ -540,13 +609,13 @@ module hevc_cu
     luma_mode_done = t;
   endfunction
 
-  function automatic state_t chroma_done(input state_t s, input logic [2:0] value);
+  function automatic state_t chroma_done(input state_t s, input logic [2:0] value, input inputs_t inputs);
     state_t t;
     t = record(s, REC_HEVC_INTRA_CHROMA_PRED_MODE, {21'd0, value});
     t.op_valid = 1'b1;
     t.op_kind = MODE_CHROMA;
     t.op_index = {2'd0, value};
-    t = tree_start(t);
+    t = tree_start(t, inputs);
     chroma_done = t;
   endfunction
 
@@ -563,11 +632,11 @@ module hevc_cu
     end
   endfunction
 
-  function automatic state_t pu_start(input state_t s);
+  function automatic state_t pu_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     if (s.skip) begin
-      t = merge_index_start(t);
+      t = merge_index_start(t, inputs);
     end
     else begin
       t = bin_phase(t, B_MERGE_FLAG, regular(CTX_MERGE_FLAG));
@@ -575,11 +644,11 @@ module hevc_cu
     pu_start = t;
   endfunction
 
-  function automatic state_t merge_index_start(input state_t s);
+  function automatic state_t merge_index_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     t.count = 5'd0;
-    if (max_merge_cand > 3'd1) begin
+    if (inputs.max_merge_cand > 3'd1) begin
       t = bin_phase(t, B_MERGE_IDX, regular(CTX_MERGE_IDX));
     end
     else if (s.pu != pu_last(s)) begin
@@ -587,25 +656,25 @@ module hevc_cu
       t = bin_phase(t, B_MERGE_FLAG, regular(CTX_MERGE_FLAG));
     end
     else begin
-      t = pu_finish(t);
+      t = pu_finish(t, inputs);
     end
     merge_index_start = t;
   endfunction
 
-  function automatic state_t pu_done(input state_t s);
+  function automatic state_t pu_done(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     if (s.pu != pu_last(s)) begin
       t.pu = s.pu + 2'd1;
-      t = pu_start(t);
+      t = pu_start(t, inputs);
     end
     else begin
-      t = pu_finish(t);
+      t = pu_finish(t, inputs);
     end
     pu_done = t;
   endfunction
 
-  function automatic state_t pu_finish(input state_t s);
+  function automatic state_t pu_finish(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     if (s.skip) begin
@@ -615,18 +684,18 @@ module hevc_cu
       t = bin_phase(t, B_ROOT_CBF, regular(CTX_RQT_ROOT_CBF));
     end
     else begin
-      t = tree_start(t);
+      t = tree_start(t, inputs);
     end
     pu_finish = t;
   endfunction
 
-  function automatic state_t inter_pred_start(input state_t s);
+  function automatic state_t inter_pred_start(input state_t s, input inputs_t inputs);
     state_t t;
     logic small_pu;
     t = s;
     small_pu = (s.log2 == 3'd3) && (s.part != PART_2NX2N);
     t.count = 5'd0;
-    if (slice_b) begin
+    if (inputs.slice_b) begin
       if (small_pu) begin
         t.count = 5'd1;
         t = bin_phase(t, B_INTER_PRED, regular(CTX_INTER_PRED + 9'd4));
@@ -637,12 +706,12 @@ module hevc_cu
     end
     else begin
       t.pred = PRED_L0;
-      t = list_start(t, 1'b0);
+      t = list_start(t, 1'b0, inputs);
     end
     inter_pred_start = t;
   endfunction
 
-  function automatic state_t list_start(input state_t s, input logic list);
+  function automatic state_t list_start(input state_t s, input logic list, input inputs_t inputs);
     state_t t;
     logic which;
     t = s;
@@ -650,24 +719,24 @@ module hevc_cu
     t.list = which;
     t.count = 5'd0;
     if (which && s.pred == PRED_L0) begin
-      t = pu_done(t);
+      t = pu_done(t, inputs);
     end
-    else if ((which ? num_ref_l1 : num_ref_l0) != 5'd0) begin
+    else if ((which ? inputs.num_ref_l1 : inputs.num_ref_l0) != 5'd0) begin
       t = bin_phase(t, B_REF_IDX, regular(CTX_REF_IDX));
     end
     else begin
-      t = mvd_start(t);
+      t = mvd_start(t, inputs);
     end
     list_start = t;
   endfunction
 
-  function automatic state_t mvd_start(input state_t s);
+  function automatic state_t mvd_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     t.comp = 1'b0;
     t.mvd_x = 16'd0;
     t.mvd_y = 16'd0;
-    if (s.list && mvd_l1_zero && s.pred == PRED_BI) begin
+    if (s.list && inputs.mvd_l1_zero && s.pred == PRED_BI) begin
       t = bin_phase(t, B_MVP, regular(CTX_MVP_FLAG));
     end
     else begin
@@ -700,25 +769,25 @@ module hevc_cu
   endfunction
 
   // transform tree, ITU-T H.265 clause 7.3.8.8
-  function automatic state_t tree_start(input state_t s);
+  function automatic state_t tree_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     t.intra_split = s.intra && (s.part == PART_NXN);
-    t.max_depth = s.intra ? depth_intra + {2'd0, s.part == PART_NXN} : depth_inter;
+    t.max_depth = s.intra ? inputs.depth_intra + {2'd0, s.part == PART_NXN} : inputs.depth_inter;
     t.tx = s.x0;
     t.ty = s.y0;
     t.tlog2 = s.log2;
     t.tdepth = 3'd0;
     t.blk = 10'd0;
-    t = tree_node(t);
+    t = tree_node(t, inputs);
     tree_start = t;
   endfunction
 
   // first coded element of a child node, or a cycle in W_TT_NODE for an inferred one
-  function automatic state_t tree_child(input state_t s);
+  function automatic state_t tree_child(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
-    if (s.tlog2 <= log2_max_tb && s.tlog2 > log2_min_tb && s.tdepth < s.max_depth) begin
+    if (s.tlog2 <= inputs.log2_max_tb && s.tlog2 > inputs.log2_min_tb && s.tdepth < s.max_depth) begin
       t = bin_phase(t, B_SPLIT_TU, regular(CTX_SPLIT_TRANSFORM + 9'd5 - {6'd0, s.tlog2}));
     end
     else begin
@@ -727,99 +796,119 @@ module hevc_cu
     tree_child = t;
   endfunction
 
-  function automatic state_t tree_node(input state_t s);
+  function automatic state_t tree_node(input state_t s, input inputs_t inputs);
     state_t t;
     logic inter_split;
     t = s;
-    inter_split = (depth_inter == 3'd0) && !s.intra && (s.part != PART_2NX2N) && (s.tdepth == 3'd0);
-    if (s.tlog2 <= log2_max_tb && s.tlog2 > log2_min_tb && s.tdepth < s.max_depth
+    inter_split = (inputs.depth_inter == 3'd0) && !s.intra && (s.part != PART_2NX2N) && (s.tdepth == 3'd0);
+    if (s.tlog2 <= inputs.log2_max_tb && s.tlog2 > inputs.log2_min_tb && s.tdepth < s.max_depth
         && !(s.intra_split && s.tdepth == 3'd0)) begin
       t = bin_phase(t, B_SPLIT_TU, regular(CTX_SPLIT_TRANSFORM + 9'd5 - {6'd0, s.tlog2}));
     end
     else begin
-      t.split = (s.tlog2 > log2_max_tb) || (s.intra_split && s.tdepth == 3'd0) || inter_split;
-      t = cbf_cb_start(t);
+      t.split = (s.tlog2 > inputs.log2_max_tb) || (s.intra_split && s.tdepth == 3'd0) || inter_split;
+      t = cbf_cb_start(t, inputs);
     end
     tree_node = t;
   endfunction
 
+  // reads by transform depth give 0 past the deepest level
+  function automatic logic flag_at(input logic [4:0] flags, input logic [2:0] depth);
+    logic [7:0] wide;
+    wide = {3'd0, flags};
+    flag_at = wide[depth];
+  endfunction
+
+  function automatic logic [1:0] block_at(input logic [9:0] blk, input logic [2:0] depth);
+    logic [15:0] wide;
+    wide = {6'd0, blk};
+    block_at = wide[2 * depth +: 2];
+  endfunction
+
+  // bit log2 - 1 of a position inside the coding unit
+  function automatic logic half_bit(input logic [5:0] position, input logic [2:0] log2);
+    logic [7:0] wide;
+    wide = {2'd0, position};
+    half_bit = wide[log2 - 3'd1];
+  endfunction
+
   function automatic logic parent_cb(input state_t s);
-    parent_cb = (s.tdepth == 3'd0) ? 1'b1 : s.cbf_cb[s.tdepth - 3'd1];
+    parent_cb = (s.tdepth == 3'd0) ? 1'b1 : flag_at(s.cbf_cb, s.tdepth - 3'd1);
   endfunction
 
   function automatic logic parent_cr(input state_t s);
-    parent_cr = (s.tdepth == 3'd0) ? 1'b1 : s.cbf_cr[s.tdepth - 3'd1];
+    parent_cr = (s.tdepth == 3'd0) ? 1'b1 : flag_at(s.cbf_cr, s.tdepth - 3'd1);
   endfunction
 
-  function automatic state_t cbf_cb_start(input state_t s);
+  function automatic state_t cbf_cb_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     if (s.tlog2 > 3'd2 && parent_cb(s)) begin
       t = bin_phase(t, B_CBF_CB, regular(CTX_CBF_CHROMA + {6'd0, s.tdepth}));
     end
     else begin
-      t.cbf_cb[s.tdepth] = (s.tlog2 > 3'd2) ? 1'b0 : s.cbf_cb[s.tdepth - 3'd1];
-      t = cbf_cr_start(t);
+      t.cbf_cb[s.tdepth] = (s.tlog2 > 3'd2) ? 1'b0 : flag_at(s.cbf_cb, s.tdepth - 3'd1);
+      t = cbf_cr_start(t, inputs);
     end
     cbf_cb_start = t;
   endfunction
 
-  function automatic state_t cbf_cr_start(input state_t s);
+  function automatic state_t cbf_cr_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     if (s.tlog2 > 3'd2 && parent_cr(s)) begin
       t = bin_phase(t, B_CBF_CR, regular(CTX_CBF_CHROMA + {6'd0, s.tdepth}));
     end
     else begin
-      t.cbf_cr[s.tdepth] = (s.tlog2 > 3'd2) ? 1'b0 : s.cbf_cr[s.tdepth - 3'd1];
-      t = tree_after_cbf(t);
+      t.cbf_cr[s.tdepth] = (s.tlog2 > 3'd2) ? 1'b0 : flag_at(s.cbf_cr, s.tdepth - 3'd1);
+      t = tree_after_cbf(t, inputs);
     end
     cbf_cr_start = t;
   endfunction
 
-  function automatic state_t tree_after_cbf(input state_t s);
+  function automatic state_t tree_after_cbf(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     if (s.split) begin
       t.tdepth = s.tdepth + 3'd1;
       t.tlog2 = s.tlog2 - 3'd1;
       t.blk[2 * (s.tdepth + 3'd1) +: 2] = 2'd0;
-      t = tree_child(t);
+      t = tree_child(t, inputs);
     end
-    else if (s.intra || s.tdepth != 3'd0 || s.cbf_cb[s.tdepth] || s.cbf_cr[s.tdepth]) begin
+    else if (s.intra || s.tdepth != 3'd0 || flag_at(s.cbf_cb, s.tdepth) || flag_at(s.cbf_cr, s.tdepth)) begin
       t = bin_phase(t, B_CBF_LUMA, regular(CTX_CBF_LUMA + ((s.tdepth == 3'd0) ? 9'd1 : 9'd0)));
     end
     else begin
       t.cbf_luma = 1'b1;
-      t = unit_start(t);
+      t = unit_start(t, inputs);
     end
     tree_after_cbf = t;
   endfunction
 
   // transform unit, ITU-T H.265 clause 7.3.8.10
-  function automatic state_t unit_start(input state_t s);
+  function automatic state_t unit_start(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     t.next_call = 2'd0;
-    if (!(s.cbf_luma || s.cbf_cb[s.tdepth] || s.cbf_cr[s.tdepth])) begin
+    if (!(s.cbf_luma || flag_at(s.cbf_cb, s.tdepth) || flag_at(s.cbf_cr, s.tdepth))) begin
       t = tree_walk(t);
       if (t.phase == W_TT_NODE) begin
-        t = tree_child(t);
+        t = tree_child(t, inputs);
       end
     end
-    else if (qp_delta_enabled && !s.qp_coded) begin
+    else if (inputs.qp_delta_enabled && !s.qp_coded) begin
       t.count = 5'd0;
       t.qp_eg = 1'b0;
       t = bin_phase(t, B_QPD_PREFIX, regular(CTX_QP_DELTA));
     end
     else begin
-      t = call_next(t);
+      t = call_next(t, inputs);
     end
     unit_start = t;
   endfunction
 
   // next residual_coding call of the unit, or the tree walk when none is left
-  function automatic state_t call_next(input state_t s);
+  function automatic state_t call_next(input state_t s, input inputs_t inputs);
     state_t t;
     logic chroma_here;
     logic [2:0] chroma_log2;
@@ -834,7 +923,7 @@ module hevc_cu
     logic [1:0] scan;
     logic skip_coded;
     t = s;
-    chroma_here = (s.tlog2 > 3'd2) || (s.blk[2 * s.tdepth +: 2] == 2'd3);
+    chroma_here = (s.tlog2 > 3'd2) || (block_at(s.blk, s.tdepth) == 2'd3);
     chroma_log2 = (s.tlog2 > 3'd2) ? s.tlog2 - 3'd1 : 3'd2;
     found = 1'b0;
     cidx = 2'd0;
@@ -844,12 +933,12 @@ module hevc_cu
       cidx = 2'd0;
       size = s.tlog2;
     end
-    else if (s.next_call <= 2'd1 && chroma_here && s.cbf_cb[s.tdepth]) begin
+    else if (s.next_call <= 2'd1 && chroma_here && flag_at(s.cbf_cb, s.tdepth)) begin
       found = 1'b1;
       cidx = 2'd1;
       size = chroma_log2;
     end
-    else if (s.next_call <= 2'd2 && chroma_here && s.cbf_cr[s.tdepth]) begin
+    else if (s.next_call <= 2'd2 && chroma_here && flag_at(s.cbf_cr, s.tdepth)) begin
       found = 1'b1;
       cidx = 2'd2;
       size = chroma_log2;
@@ -858,19 +947,19 @@ module hevc_cu
     rel_y = s.ty - s.y0;
     pu_index = 2'd0;
     if (s.part == PART_NXN) begin
-      pu_index = {rel_y[s.log2 - 3'd1], rel_x[s.log2 - 3'd1]};
+      pu_index = {half_bit(rel_y, s.log2), half_bit(rel_x, s.log2)};
     end
-    luma_mode = pu_modes[6 * pu_index +: 6];
+    luma_mode = inputs.pu_modes[6 * pu_index +: 6];
     needs_mode = s.intra && ((size == 3'd2) || (size == 3'd3 && cidx == 2'd0));
     scan = 2'd0;
     if (needs_mode) begin
-      scan = scan_for_mode((cidx == 2'd0) ? luma_mode : chroma_mode);
+      scan = scan_for_mode((cidx == 2'd0) ? luma_mode : inputs.chroma_mode);
     end
-    skip_coded = skip_enabled && !s.bypass && (size == 3'd2);
+    skip_coded = inputs.skip_enabled && !s.bypass && (size == 3'd2);
     if (!found) begin
       t = work_phase(t, W_TT_WALK);
     end
-    else if (needs_mode && !modes_ready) begin
+    else if (needs_mode && !inputs.modes_ready) begin
       t = work_phase(t, W_TU_NEXT);
     end
     else begin
@@ -907,7 +996,7 @@ module hevc_cu
     logic [5:0] size;
     logic [5:0] mask;
     t = s;
-    index = s.blk[2 * s.tdepth +: 2];
+    index = block_at(s.blk, s.tdepth);
     size = 6'd1 << s.tlog2;
     mask = ~((size << 1) - 6'd1);
     if (s.tdepth == 3'd0) begin
@@ -930,7 +1019,7 @@ module hevc_cu
   endfunction
 
   // neighbour arrays and mode unit at the end of a coding unit
-  function automatic state_t cu_end(input state_t s);
+  function automatic state_t cu_end(input state_t s, input inputs_t inputs);
     state_t t;
     logic [3:0] count8;
     logic [2:0] first8;
@@ -949,7 +1038,7 @@ module hevc_cu
       end
     end
     if (!s.intra || s.pcm) begin
-      if (mode_room) begin
+      if (inputs.mode_room) begin
         t.op_valid = 1'b1;
         t.op_kind = MODE_FILL;
         t.op_x4 = 4'(s.x0 >> 2);
@@ -964,17 +1053,17 @@ module hevc_cu
     cu_end = t;
   endfunction
 
-  function automatic state_t cu_finish_work(input state_t s);
+  function automatic state_t cu_finish_work(input state_t s, input inputs_t inputs);
     state_t t;
-    t = cu_end(s);
+    t = cu_end(s, inputs);
     if (t.phase == W_WALK) begin
-      t = walk(t);
+      t = walk(t, inputs);
     end
     cu_finish_work = t;
   endfunction
 
   // one completed request of this unit
-  function automatic state_t step(input state_t s, input logic v, input logic [15:0] value);
+  function automatic state_t step(input state_t s, input logic v, input logic [15:0] value, input inputs_t inputs);
     state_t t;
     logic [4:0] next_count;
     logic two;
@@ -996,23 +1085,23 @@ module hevc_cu
       B_SPLIT_CU: begin
         t = record(t, REC_HEVC_SPLIT_CU_FLAG, {23'd0, v});
         if (v) begin
-          t = node(push_node(t));
+          t = node(push_node(t), inputs);
         end
         else begin
-          t = cu_start(t);
+          t = cu_start(t, inputs);
         end
       end
       B_BYPASS: begin
         t = record(t, REC_HEVC_CU_TRANSQUANT_BYPASS_FLAG, {23'd0, v});
         t.bypass = v;
-        t = skip_flag(t);
+        t = skip_flag(t, inputs);
       end
       B_SKIP: begin
         t = record(t, REC_HEVC_CU_SKIP_FLAG, {23'd0, v});
         t.skip = v;
         if (v) begin
           t.intra = 1'b0;
-          t = pu_start(t);
+          t = pu_start(t, inputs);
         end
         else begin
           t = bin_phase(t, B_PRED_MODE, regular(CTX_PRED_MODE));
@@ -1021,7 +1110,7 @@ module hevc_cu
       B_PRED_MODE: begin
         t = record(t, REC_HEVC_PRED_MODE_FLAG, {23'd0, v});
         t.intra = v;
-        t = part_mode_start(t);
+        t = part_mode_start(t, inputs);
       end
       B_PART: begin
         // part_mode bins, ITU-T H.265 clause 9.3.3.7
@@ -1039,12 +1128,12 @@ module hevc_cu
           if (v || s.intra) begin
             // an intra part_mode keeps its syntax value, 1 for NxN
             t = record(t, REC_HEVC_PART_MODE, {23'd0, !v});
-            t = s.intra ? intra_start(t) : pu_start(t);
+            t = s.intra ? intra_start(t, inputs) : pu_start(t, inputs);
           end
         end
         else if (s.count == 5'd1) begin
           t.acc = {4'd0, v};
-          if (s.log2 == log2_min_cb) begin
+          if (s.log2 == inputs.log2_min_cb) begin
             if (v) begin
               t.part = PART_2NXN;
             end
@@ -1056,28 +1145,28 @@ module hevc_cu
             end
             if (v || s.log2 == 3'd3) begin
               t = record(t, REC_HEVC_PART_MODE, {21'd0, t.part});
-              t = pu_start(t);
+              t = pu_start(t, inputs);
             end
           end
-          else if (!amp_enabled) begin
+          else if (!inputs.amp_enabled) begin
             t.part = v ? PART_2NXN : PART_NX2N;
             t = record(t, REC_HEVC_PART_MODE, {21'd0, t.part});
-            t = pu_start(t);
+            t = pu_start(t, inputs);
           end
           else begin
             t = bin_phase(t, B_PART, regular(CTX_PART_MODE + 9'd3));
           end
         end
         else if (s.count == 5'd2) begin
-          if (s.log2 == log2_min_cb) begin
+          if (s.log2 == inputs.log2_min_cb) begin
             t.part = v ? PART_NX2N : PART_NXN;
             t = record(t, REC_HEVC_PART_MODE, {21'd0, t.part});
-            t = pu_start(t);
+            t = pu_start(t, inputs);
           end
           else if (v) begin
             t.part = s.acc[0] ? PART_2NXN : PART_NX2N;
             t = record(t, REC_HEVC_PART_MODE, {21'd0, t.part});
-            t = pu_start(t);
+            t = pu_start(t, inputs);
           end
           else begin
             t = bin_phase(t, B_PART, plain(REQ_BYP1, 9'd0));
@@ -1091,7 +1180,7 @@ module hevc_cu
             t.part = v ? PART_NRX2N : PART_NLX2N;
           end
           t = record(t, REC_HEVC_PART_MODE, {21'd0, t.part});
-          t = pu_start(t);
+          t = pu_start(t, inputs);
         end
       end
       B_PCM_FLAG: begin
@@ -1101,12 +1190,12 @@ module hevc_cu
           t = bin_phase(t, B_PCM_ALIGN, plain(REQ_ALIGN, 9'd0));
         end
         else begin
-          t = prev_start(t);
+          t = prev_start(t, inputs);
         end
       end
       B_PCM_ALIGN: begin
         t.samples = 11'd0;
-        t = bin_phase(t, B_PCM_SAMPLE, plain(REQ_RAW, {4'd0, pcm_bits_luma}));
+        t = bin_phase(t, B_PCM_SAMPLE, plain(REQ_RAW, {4'd0, inputs.pcm_bits_luma}));
       end
       B_PCM_SAMPLE: begin
         t = record(t, REC_PCM_SAMPLE, {8'd0, value});
@@ -1117,7 +1206,7 @@ module hevc_cu
           t = bin_phase(t, B_PCM_INIT, plain(REQ_INIT, 9'd0));
         end
         else if (t.samples >= luma_samples) begin
-          t = bin_phase(t, B_PCM_SAMPLE, plain(REQ_RAW, {4'd0, pcm_bits_chroma}));
+          t = bin_phase(t, B_PCM_SAMPLE, plain(REQ_RAW, {4'd0, inputs.pcm_bits_chroma}));
         end
       end
       B_PCM_INIT: begin
@@ -1167,11 +1256,11 @@ module hevc_cu
           t = bin_phase(t, B_CHROMA2, plain(REQ_BYP2, 9'd0));
         end
         else begin
-          t = chroma_done(t, 3'd4);
+          t = chroma_done(t, 3'd4, inputs);
         end
       end
       B_CHROMA2: begin
-        t = chroma_done(t, {1'b0, value[1:0]});
+        t = chroma_done(t, {1'b0, value[1:0]}, inputs);
       end
       B_MERGE_FLAG: begin
         t = record(t, REC_HEVC_MERGE_FLAG, {23'd0, v});
@@ -1179,20 +1268,20 @@ module hevc_cu
           t.merge0 = v;
         end
         if (v) begin
-          t = merge_index_start(t);
+          t = merge_index_start(t, inputs);
         end
         else begin
-          t = inter_pred_start(t);
+          t = inter_pred_start(t, inputs);
         end
       end
       B_MERGE_IDX: begin
-        if (v && next_count != {2'd0, max_merge_cand - 3'd1}) begin
+        if (v && next_count != {2'd0, inputs.max_merge_cand - 3'd1}) begin
           t.count = next_count;
           t = bin_phase(t, B_MERGE_IDX, plain(REQ_BYP1, 9'd0));
         end
         else begin
           t = record(t, REC_HEVC_MERGE_IDX, {19'd0, v ? next_count : s.count});
-          t = pu_done(t);
+          t = pu_done(t, inputs);
         end
       end
       B_INTER_PRED: begin
@@ -1208,17 +1297,17 @@ module hevc_cu
         end
         if (s.count != 5'd0 || v) begin
           t = record(t, REC_HEVC_INTER_PRED_IDC, {22'd0, t.pred});
-          t = list_start(t, 1'b0);
+          t = list_start(t, 1'b0, inputs);
         end
       end
       B_REF_IDX: begin
-        if (v && next_count != (s.list ? num_ref_l1 : num_ref_l0)) begin
+        if (v && next_count != (s.list ? inputs.num_ref_l1 : inputs.num_ref_l0)) begin
           t.count = next_count;
           t = bin_phase(t, B_REF_IDX, (next_count == 5'd1) ? regular(CTX_REF_IDX + 9'd1) : plain(REQ_BYP1, 9'd0));
         end
         else begin
           t = record(t, s.list ? REC_HEVC_REF_IDX_L1 : REC_HEVC_REF_IDX_L0, {19'd0, v ? next_count : s.count});
-          t = mvd_start(t);
+          t = mvd_start(t, inputs);
         end
       end
       B_MVD_G0: begin
@@ -1295,16 +1384,16 @@ module hevc_cu
       B_MVP: begin
         t = record(t, s.list ? REC_HEVC_MVP_L1_FLAG : REC_HEVC_MVP_L0_FLAG, {23'd0, v});
         if (s.list) begin
-          t = pu_done(t);
+          t = pu_done(t, inputs);
         end
         else begin
-          t = list_start(t, 1'b1);
+          t = list_start(t, 1'b1, inputs);
         end
       end
       B_ROOT_CBF: begin
         t = record(t, REC_HEVC_RQT_ROOT_CBF, {23'd0, v});
         if (v) begin
-          t = tree_start(t);
+          t = tree_start(t, inputs);
         end
         else begin
           t = work_phase(t, W_CU_END);
@@ -1313,22 +1402,22 @@ module hevc_cu
       B_SPLIT_TU: begin
         t = record(t, REC_HEVC_SPLIT_TRANSFORM_FLAG, {23'd0, v});
         t.split = v;
-        t = cbf_cb_start(t);
+        t = cbf_cb_start(t, inputs);
       end
       B_CBF_CB: begin
         t = record(t, REC_HEVC_CBF_CB, {23'd0, v});
         t.cbf_cb[s.tdepth] = v;
-        t = cbf_cr_start(t);
+        t = cbf_cr_start(t, inputs);
       end
       B_CBF_CR: begin
         t = record(t, REC_HEVC_CBF_CR, {23'd0, v});
         t.cbf_cr[s.tdepth] = v;
-        t = tree_after_cbf(t);
+        t = tree_after_cbf(t, inputs);
       end
       B_CBF_LUMA: begin
         t = record(t, REC_HEVC_CBF_LUMA, {23'd0, v});
         t.cbf_luma = v;
-        t = unit_start(t);
+        t = unit_start(t, inputs);
       end
       B_QPD_PREFIX: begin
         if (v && next_count != 5'd5) begin
@@ -1343,7 +1432,7 @@ module hevc_cu
         else if (s.count == 5'd0) begin
           t.qp_coded = 1'b1;
           t = record(t, REC_HEVC_CU_QP_DELTA, 24'd0);
-          t = call_next(t);
+          t = call_next(t, inputs);
         end
         else begin
           t.qp_abs = {12'd0, s.count};
@@ -1381,14 +1470,15 @@ module hevc_cu
       B_QPD_SIGN: begin
         qp_value = s.qp_eg ? {1'b0, s.qp_abs} + 18'd4 : {1'b0, s.qp_abs};
         qp_signed = v ? 7'(~{1'b0, qp_value[5:0]} + 7'd1) : {1'b0, qp_value[5:0]};
-        if ((v && qp_value > {12'd0, qp_delta_limit} + 18'd1) || (!v && qp_value > {12'd0, qp_delta_limit})) begin
+        if ((v && qp_value > {12'd0, inputs.qp_delta_limit} + 18'd1)
+            || (!v && qp_value > {12'd0, inputs.qp_delta_limit})) begin
           t.err = 1'b1;
           t.pend = 13'd0;
         end
         else begin
           t.qp_coded = 1'b1;
           t = record(t, REC_HEVC_CU_QP_DELTA, {{17{qp_signed[6]}}, qp_signed});
-          t = call_next(t);
+          t = call_next(t, inputs);
         end
       end
       default: begin
@@ -1399,29 +1489,29 @@ module hevc_cu
   endfunction
 
   // one cycle of work without a bin
-  function automatic state_t work(input state_t s);
+  function automatic state_t work(input state_t s, input inputs_t inputs);
     state_t t;
     t = s;
     t.rec0_valid = 1'b0;
     t.rec1_valid = 1'b0;
     t.op_valid = 1'b0;
     case (s.phase)
-      W_NODE: t = node(t);
-      W_WALK: t = walk(t);
-      W_CU_END: t = cu_finish_work(t);
-      W_TT_NODE: t = tree_node(t);
+      W_NODE: t = node(t, inputs);
+      W_WALK: t = walk(t, inputs);
+      W_CU_END: t = cu_finish_work(t, inputs);
+      W_TT_NODE: t = tree_node(t, inputs);
       W_TT_WALK: t = tree_walk(t);
-      W_TU_NEXT: t = call_next(t);
-      W_PREV_WAIT: t = prev_start(t);
+      W_TU_NEXT: t = call_next(t, inputs);
+      W_PREV_WAIT: t = prev_start(t, inputs);
       default: t = s;
     endcase
     work = t;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign step0 = step(state_q, 1'b0, {bin_value[15:1], 1'b0});
-  assign step1 = step(state_q, 1'b1, {bin_value[15:1], 1'b1});
-  assign idle_step = work(state_q);
+  assign step0 = step(state_q, 1'b0, {bin_value[15:1], 1'b0}, inputs);
+  assign step1 = step(state_q, 1'b1, {bin_value[15:1], 1'b1}, inputs);
+  assign idle_step = work(state_q, inputs);
 
   // state after an idle cycle of the active unit: a parked request goes out as it is
   state_t parked;
@@ -1520,9 +1610,9 @@ module hevc_cu
 
   // parameters of a residual_coding call, {cIdx, log2, scanIdx, transform_skip_flag coded, sign hiding}
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [8:0] call_of(input state_t s);
-    call_of = {s.call_cidx, s.call_log2, s.call_scan, skip_enabled && !s.bypass && (s.call_log2 == 3'd2),
-               sign_hiding_enabled && !s.bypass};
+  function automatic logic [8:0] call_of(input state_t s, input inputs_t inputs);
+    call_of = {s.call_cidx, s.call_log2, s.call_scan, inputs.skip_enabled && !s.bypass && (s.call_log2 == 3'd2),
+               inputs.sign_hiding_enabled && !s.bypass};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -1535,10 +1625,10 @@ module hevc_cu
   assign park_owner = state_q.owner;
   assign park_request = state_q.pend;
 
-  assign call0 = call_of(step0);
-  assign call1 = call_of(step1);
-  assign call_park = call_of(state_q);
-  assign call_idle = call_of(reached);
+  assign call0 = call_of(step0, inputs);
+  assign call1 = call_of(step1, inputs);
+  assign call_park = call_of(state_q, inputs);
+  assign call_idle = call_of(reached, inputs);
 
   assign mode_push = state_q.op_valid;
   assign mode_kind = state_q.op_kind;

@@ -133,7 +133,11 @@ module hevc_intra_mode (
     logic [5:0] mode;
     mode = {1'b0, op_index};
     if (op_prev) begin
-      final_mode = candidate_q[op_index[1:0]];
+      case (op_index[1:0])
+        2'd0: final_mode = candidate_q[0];
+        2'd1: final_mode = candidate_q[1];
+        default: final_mode = candidate_q[2];
+      endcase
     end
     else begin
       mode = {1'b0, op_index};

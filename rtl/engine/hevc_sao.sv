@@ -63,6 +63,23 @@ module hevc_sao
   state_t step1;
   state_t state_d;
 
+  // slice settings that the step functions read
+  typedef struct packed {
+    logic [4:0] offset_max_chroma;
+    logic [4:0] offset_max_luma;
+    logic sao_chroma;
+    logic sao_luma;
+  } inputs_t;
+
+  inputs_t inputs;
+
+  always_comb begin
+    inputs.offset_max_chroma = offset_max_chroma;
+    inputs.offset_max_luma = offset_max_luma;
+    inputs.sao_chroma = sao_chroma;
+    inputs.sao_luma = sao_luma;
+  end
+
   // the step functions take the whole state
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [12:0] regular(input logic [8:0] context_index);
@@ -97,13 +114,13 @@ module hevc_sao
   endfunction
 
   // first component at or after c with coded parameters
-  function automatic state_t component(input state_t s, input logic [1:0] first);
+  function automatic state_t component(input state_t s, input logic [1:0] first, input inputs_t inputs);
     state_t t;
     logic found;
     t = s;
     found = 1'b0;
     for (int c = 0; c < 3; c++) begin
-      if (!found && 2'(c) >= first && ((c == 0) ? sao_luma : sao_chroma)) begin
+      if (!found && 2'(c) >= first && ((c == 0) ? inputs.sao_luma : inputs.sao_chroma)) begin
         found = 1'b1;
         t.cidx = 2'(c);
         t.offset_index = 2'd0;
@@ -128,11 +145,11 @@ module hevc_sao
     component = t;
   endfunction
 
-  function automatic state_t offsets_or_next(input state_t s, input logic [1:0] sao_type);
+  function automatic state_t offsets_or_next(input state_t s, input logic [1:0] sao_type, input inputs_t inputs);
     state_t t;
     t = s;
     if (sao_type == 2'd0) begin
-      t = component(t, s.cidx + 2'd1);
+      t = component(t, s.cidx + 2'd1, inputs);
     end
     else begin
       t.phase = P_OFFSET;
@@ -172,7 +189,7 @@ module hevc_sao
     sign_or_band = t;
   endfunction
 
-  function automatic state_t after_offsets(input state_t s);
+  function automatic state_t after_offsets(input state_t s, input inputs_t inputs);
     state_t t;
     logic [1:0] sao_type;
     t = s;
@@ -187,12 +204,12 @@ module hevc_sao
       t.pend = bypass_run(5'd2);
     end
     else begin
-      t = component(t, 2'd3);
+      t = component(t, 2'd3, inputs);
     end
     after_offsets = t;
   endfunction
 
-  function automatic state_t step(input state_t s, input logic v, input logic [1:0] bits);
+  function automatic state_t step(input state_t s, input logic v, input logic [1:0] bits, input inputs_t inputs);
     state_t t;
     logic [4:0] next_count;
     logic [4:0] offset_max;
@@ -203,7 +220,7 @@ module hevc_sao
     t.exit = 1'b0;
     t.rec_valid = 1'b0;
     next_count = s.count + 5'd1;
-    offset_max = (s.cidx == 2'd0) ? offset_max_luma : offset_max_chroma;
+    offset_max = (s.cidx == 2'd0) ? inputs.offset_max_luma : inputs.offset_max_chroma;
     two = (s.pend[11:9] == REQ_BYP2);
     left = s.count - (two ? 5'd2 : 5'd1);
     case (s.phase)
@@ -217,7 +234,7 @@ module hevc_sao
           t.pend = regular(CTX_SAO_MERGE);
         end
         else begin
-          t = component(t, 2'd0);
+          t = component(t, 2'd0, inputs);
         end
       end
       P_MERGE_UP: begin
@@ -226,7 +243,7 @@ module hevc_sao
           t = finish(t);
         end
         else begin
-          t = component(t, 2'd0);
+          t = component(t, 2'd0, inputs);
         end
       end
       P_TYPE: begin
@@ -242,7 +259,7 @@ module hevc_sao
           else begin
             t.chroma_type = 2'd0;
           end
-          t = offsets_or_next(t, 2'd0);
+          t = offsets_or_next(t, 2'd0, inputs);
         end
       end
       P_TYPE2: begin
@@ -254,7 +271,7 @@ module hevc_sao
         else begin
           t.chroma_type = sao_type;
         end
-        t = offsets_or_next(t, sao_type);
+        t = offsets_or_next(t, sao_type, inputs);
       end
       P_OFFSET: begin
         if (v && next_count != offset_max) begin
@@ -270,7 +287,7 @@ module hevc_sao
             t.pend = bypass_one();
           end
           else begin
-            t = after_offsets(t);
+            t = after_offsets(t, inputs);
           end
         end
       end
@@ -288,7 +305,7 @@ module hevc_sao
         t.count = left;
         if (left == 5'd0) begin
           t = with_record(t, REC_HEVC_SAO_BAND_POSITION, t.acc);
-          t = component(t, s.cidx + 2'd1);
+          t = component(t, s.cidx + 2'd1, inputs);
         end
         else begin
           t.pend = bypass_run(left);
@@ -296,7 +313,7 @@ module hevc_sao
       end
       P_CLASS: begin
         t = with_record(t, (s.cidx == 2'd0) ? REC_HEVC_SAO_EO_CLASS_LUMA : REC_HEVC_SAO_EO_CLASS_CHROMA, {3'd0, bits});
-        t = component(t, s.cidx + 2'd1);
+        t = component(t, s.cidx + 2'd1, inputs);
       end
       default: begin
         t.pend = 13'd0;
@@ -325,12 +342,12 @@ module hevc_sao
       entry.pend = regular(CTX_SAO_MERGE);
     end
     else begin
-      entry = component(entry, 2'd0);
+      entry = component(entry, 2'd0, inputs);
     end
   end
 
-  assign step0 = step(state_q, 1'b0, {bin_bits[1], 1'b0});
-  assign step1 = step(state_q, 1'b1, {bin_bits[1], 1'b1});
+  assign step0 = step(state_q, 1'b0, {bin_bits[1], 1'b0}, inputs);
+  assign step1 = step(state_q, 1'b1, {bin_bits[1], 1'b1}, inputs);
 
   always_comb begin
     state_d = state_q;

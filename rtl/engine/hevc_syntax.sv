@@ -232,15 +232,15 @@ module hevc_syntax
     .next_new_row(walk_new_row)
   );
 
-  // the walk moves on as the CTB ends, so that the next CTB start sees its position
-  assign walk_advance = !end_flag_q && running
-                        && ((state_q == Q_CTB_END && !walk_store_wpp)
-                            || (state_q == Q_STORE_WAIT && waited_q && !ctx_busy));
-
   logic running;
   logic flush;
   assign running = (state_q != Q_IDLE) && (state_q != Q_FINISH) && (state_q != Q_DONE);
   assign flush = (state_q == Q_FINISH);
+
+  // the walk moves on as the CTB ends, so that the next CTB start sees its position
+  assign walk_advance = !end_flag_q && running
+                        && ((state_q == Q_CTB_END && !walk_store_wpp)
+                            || (state_q == Q_STORE_WAIT && waited_q && !ctx_busy));
 
   logic take;
   logic v;

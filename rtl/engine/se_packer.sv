@@ -165,7 +165,16 @@ module se_packer
     end
   end
 
-  no_overflow: assert property (@(posedge gclk) disable iff (!rst_n_q)
+  // the checks start at the first reset, since registers hold power-up values before it
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge gclk) disable iff (!rst_n_q || !checks_on)
     push |-> count < 4'(DEPTH));
 
   assign holding = se_out_valid | (count != 4'd0) | (partial_count_q != 2'd0);

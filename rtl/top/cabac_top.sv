@@ -160,6 +160,15 @@ module cabac_top #(
     error_code_q <= status_error_code;
   end
 
+  // the checks start at the first reset, since registers hold power-up values before it
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!clk_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // register file
   logic        ctrl_enable;
   logic        restart;
@@ -375,12 +384,12 @@ module cabac_top #(
 
     // the gated clock runs within four cycles of a grant (grant, top enable, engine enable, first
     // gated edge). the window is written with $past, which every simulator of the team takes.
-    clock_start: assert property (@(posedge clk) disable iff (!clk_rst_n)
+    clock_start: assert property (@(posedge clk) disable iff (!clk_rst_n || !checks_on)
       ($past(grant[engine], 4) & ~$past(grant[engine], 5)) |->
       (status_clk_running[engine] | $past(status_clk_running[engine], 1) | $past(status_clk_running[engine], 2) | $past(status_clk_running[engine], 3)));
 
     // a beat reaches an engine only while its gated clock runs
-    beat_on_running_clock: assert property (@(posedge clk) disable iff (!clk_rst_n)
+    beat_on_running_clock: assert property (@(posedge clk) disable iff (!clk_rst_n || !checks_on)
       bs_valid[engine] |-> status_clk_running[engine]);
   end
 

@@ -47,6 +47,15 @@ module pipe_end_buffer #(
     end
   end
 
+  // the checks start at the first reset, since registers hold power-up values before it
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // one buffer per engine, in the engine's own order whatever pipe a beat names
   logic [NUM_ENGINES-1:0]                 head_valid;
   logic [NUM_ENGINES-1:0][1:0]            head_pipe;
@@ -111,7 +120,7 @@ module pipe_end_buffer #(
     assign head_beat[engine] = read_entry[DATA_BITS-1:0];
 
     // the chain delivers only against a credit, so the buffer never overflows
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       (|write_from) |-> ((fill_q != 2'(DEPTH)) | pop[engine]));
   end
 
