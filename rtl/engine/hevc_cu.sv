@@ -405,6 +405,18 @@ module hevc_cu
     up_ok = (y != 6'd0) || s.up_ctb;
   endfunction
 
+  // child index per quadtree level, written one fixed field at a time. a
+  // variable part-select write becomes a negative-offset select in the
+  // synthesis netlist, and simulators disagree on those.
+  function automatic logic [7:0] with_child(input logic [7:0] child, input logic [2:0] depth, input logic [1:0] index);
+    with_child = child;
+    for (int k = 0; k < 4; k++) begin
+      if (depth == 3'(k)) begin
+        with_child[2 * k +: 2] = index;
+      end
+    end
+  endfunction
+
   // quadtree node, ITU-T H.265 clause 7.3.8.4
   function automatic state_t node(input state_t s, input inputs_t inputs);
     state_t t;
@@ -446,7 +458,7 @@ module hevc_cu
     t = s;
     t.depth = s.depth + 2'd1;
     t.log2 = s.log2 - 3'd1;
-    t.child[2 * (s.depth + 2'd1) +: 2] = 2'd0;
+    t.child = with_child(t.child, {1'b0, s.depth} + 3'd1, 2'd0);
     t = work_phase(t, W_NODE);
     push_node = t;
   endfunction
@@ -483,7 +495,7 @@ module hevc_cu
       t.y0 = parent_y;
     end
     else begin
-      t.child[2 * s.depth +: 2] = sibling;
+      t.child = with_child(t.child, {1'b0, s.depth}, sibling);
       t.x0 = parent_x + (sibling[0] ? half : 6'd0);
       t.y0 = parent_y + (sibling[1] ? half : 6'd0);
       if (sibling_x < {1'b0, inputs.pic_width} && sibling_y < {1'b0, inputs.pic_height}) begin
@@ -825,6 +837,16 @@ module hevc_cu
     block_at = wide[2 * depth +: 2];
   endfunction
 
+  // block index per transform level, same reason
+  function automatic logic [9:0] with_block(input logic [9:0] blk, input logic [3:0] depth, input logic [1:0] index);
+    with_block = blk;
+    for (int k = 0; k < 5; k++) begin
+      if (depth == 4'(k)) begin
+        with_block[2 * k +: 2] = index;
+      end
+    end
+  endfunction
+
   // bit log2 - 1 of a position inside the coding unit
   function automatic logic half_bit(input logic [5:0] position, input logic [2:0] log2);
     logic [7:0] wide;
@@ -872,7 +894,7 @@ module hevc_cu
     if (s.split) begin
       t.tdepth = s.tdepth + 3'd1;
       t.tlog2 = s.tlog2 - 3'd1;
-      t.blk[2 * (s.tdepth + 3'd1) +: 2] = 2'd0;
+      t.blk = with_block(t.blk, {1'b0, s.tdepth} + 4'd1, 2'd0);
       t = tree_child(t, inputs);
     end
     else if (s.intra || s.tdepth != 3'd0 || flag_at(s.cbf_cb, s.tdepth) || flag_at(s.cbf_cr, s.tdepth)) begin
@@ -1010,7 +1032,7 @@ module hevc_cu
       t = work_phase(t, W_TT_WALK);
     end
     else begin
-      t.blk[2 * s.tdepth +: 2] = index + 2'd1;
+      t.blk = with_block(t.blk, {1'b0, s.tdepth}, index + 2'd1);
       t.tx = (s.tx & mask) + ((index[0] == 1'b0) ? size : 6'd0);
       t.ty = (s.ty & mask) + ((index == 2'd1) ? size : (index == 2'd2) ? size : 6'd0);
       t = work_phase(t, W_TT_NODE);

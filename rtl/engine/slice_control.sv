@@ -94,9 +94,16 @@ module slice_control
 
   assign data_slot = word_q[1:0] - 2'd1;
 
+  // write one fixed slot at a time. a variable part-select write becomes a
+  // negative-offset select in the synthesis netlist, and simulators disagree
+  // on those.
   always_ff @(posedge gclk) begin
     if (take && word_q != 4'd0 && word_q <= 4'd4 && is_init_write) begin
-      table_write_data[32*data_slot +: 32] <= desc_data;
+      for (int k = 0; k < 4; k++) begin
+        if (data_slot == 2'(k)) begin
+          table_write_data[32*k +: 32] <= desc_data;
+        end
+      end
     end
   end
 
