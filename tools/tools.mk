@@ -14,6 +14,9 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 # simulation of the bench, four-state
 SIM_RUN = $(SIM) sim
 
+# simulation of a placed netlist with the kit's cell models, without their timing
+SIM_NETLIST_RUN = $(SIM) sim -nospecify
+
 # equivalence: tools/equiv.yaml.in is filled in by make and run in the job's own folder
 EQUIV_RUN = $(EQUIV) --config
 EQUIV_REF = $(SYNTH) ref
