@@ -19,6 +19,9 @@ TOP_RTL ?= $(ENGINE_RTL) $(call packages_first,$(sort $(wildcard rtl/top/*.sv)))
 ENGINE_DIR := build/$(ENGINE)
 TOP_DIR := build/$(TOP)
 
+# the engine count is the top's RTL default, and both levels' outlines follow it
+NUM_ENGINES := $(shell sed -n 's/^ *parameter int NUM_ENGINES = \([0-9]*\).*/\1/p' rtl/top/$(TOP).sv)
+
 .PHONY: all engine top synth ci clean-flow FORCE
 all: engine top
 ENGINE_CORNER_VIEWS := $(foreach corner,SS TT FF,$(ENGINE_DIR)/abstract/$(ENGINE)_$(corner).lib)
@@ -58,13 +61,13 @@ $(TOP_DIR)/1_synth/synth.v: $(TOP_DIR)/1_synth/inputs.md5
 	@grep -E "FLOW-04[0-2]" $(@D)/synth.log || true
 
 # engine layout through global placement
-ENGINE_LAYOUT = DESIGN=$(ENGINE) SDC_FILE=constraints/$(ENGINE).sdc
+ENGINE_LAYOUT = DESIGN=$(ENGINE) SDC_FILE=constraints/$(ENGINE).sdc NUM_ENGINES=$(NUM_ENGINES)
 
 LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/supplies.tcl
 
 $(ENGINE_DIR)/2_floorplan.md5: $(ENGINE_DIR)/1_synth/synth.v constraints/$(ENGINE).sdc $(LAYOUT_COMMON) \
   flow/floorplan_engine.tcl flow/$(ENGINE).tcl FORCE
-	$(call content_stamp,$(MACRO_LEF))
+	$(call content_stamp,$(MACRO_LEF) NUM_ENGINES=$(NUM_ENGINES))
 
 $(ENGINE_DIR)/2_floorplan.odb: $(ENGINE_DIR)/2_floorplan.md5
 	$(ENGINE_LAYOUT) NETLIST=$(ENGINE_DIR)/1_synth/synth.v OUT=$(basename $@) \
@@ -101,6 +104,54 @@ $(ENGINE_DIR)/abstract/$(ENGINE)_FF.lib: $(ENGINE_DIR)/4_place.odb flow/abstract
 	$(ENGINE_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=FF VIEW_LIBS="$(LIB_FAST)" IN=$(ENGINE_DIR)/4_place OUT=$(@D) \
 	  $(PNR_RUN) flow/abstract.tcl > $(ENGINE_DIR)/abstract_FF.log 2>&1
 
+# engine clock tree, repair behind it and routing, each stage judged before the next
+.PHONY: engine-cts engine-route
+engine-cts: $(ENGINE_DIR)/5_1_cts.rpt $(ENGINE_DIR)/5_2_cts_repair.rpt
+engine-route: $(ENGINE_DIR)/6_1_global_route.rpt $(ENGINE_DIR)/6_1_global_route.png $(ENGINE_DIR)/6_2_detail_route.rpt
+
+$(ENGINE_DIR)/5_1_cts.md5: $(ENGINE_DIR)/4_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/$(ENGINE).tcl FORCE
+	$(call content_stamp)
+
+$(ENGINE_DIR)/5_1_cts.odb: $(ENGINE_DIR)/5_1_cts.md5
+	$(ENGINE_LAYOUT) IN=$(ENGINE_DIR)/4_place OUT=$(basename $@) \
+	  $(PNR_RUN) flow/cts.tcl > $(basename $@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $(basename $@).log | head; exit 1; }
+
+$(ENGINE_DIR)/5_2_cts_repair.md5: $(ENGINE_DIR)/5_1_cts.odb constraints/$(ENGINE).sdc $(LAYOUT_COMMON) flow/cts_repair.tcl \
+  flow/$(ENGINE).tcl FORCE
+	$(call content_stamp)
+
+$(ENGINE_DIR)/5_2_cts_repair.odb: $(ENGINE_DIR)/5_2_cts_repair.md5
+	$(ENGINE_LAYOUT) TWO_CORNERS=1 IN=$(ENGINE_DIR)/5_1_cts OUT=$(basename $@) \
+	  $(PNR_RUN) flow/cts_repair.tcl > $(basename $@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $(basename $@).log | head; exit 1; }
+
+$(ENGINE_DIR)/6_1_global_route.md5: $(ENGINE_DIR)/5_2_cts_repair.odb constraints/$(ENGINE).sdc $(LAYOUT_COMMON) \
+  flow/global_route.tcl flow/$(ENGINE).tcl FORCE
+	$(call content_stamp)
+
+$(ENGINE_DIR)/6_1_global_route.odb: $(ENGINE_DIR)/6_1_global_route.md5
+	$(ENGINE_LAYOUT) TWO_CORNERS=1 IN=$(ENGINE_DIR)/5_2_cts_repair OUT=$(basename $@) \
+	  $(PNR_RUN) flow/global_route.tcl > $(basename $@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $(basename $@).log | head; exit 1; }
+
+$(ENGINE_DIR)/6_2_detail_route.md5: $(ENGINE_DIR)/6_1_global_route.odb constraints/$(ENGINE).sdc $(LAYOUT_COMMON) \
+  flow/detail_route.tcl flow/$(ENGINE).tcl FORCE
+	$(call content_stamp)
+
+$(ENGINE_DIR)/6_2_detail_route.odb: $(ENGINE_DIR)/6_2_detail_route.md5
+	$(ENGINE_LAYOUT) TWO_CORNERS=1 IN=$(ENGINE_DIR)/6_1_global_route OUT=$(basename $@) \
+	  $(PNR_RUN) flow/detail_route.tcl > $(basename $@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $(basename $@).log | head; exit 1; }
+
+# reports behind the tree time the propagated clocks against the SDC read again
+ROUTED_REPORT = $(ENGINE_LAYOUT) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 TWO_CORNERS=1 IN=$(basename $<) OUT=$@
+
+$(ENGINE_DIR)/5_%.rpt: $(ENGINE_DIR)/5_%.odb flow/report.tcl
+	$(ROUTED_REPORT) $(PNR_RUN) flow/report.tcl > $(basename $@)_report.log 2>&1
+
+$(ENGINE_DIR)/6_1_global_route.rpt: $(ENGINE_DIR)/6_1_global_route.odb flow/report.tcl
+	$(ROUTED_REPORT) PARASITICS=global_routing $(PNR_RUN) flow/report.tcl > $(basename $@)_report.log 2>&1
+
+$(ENGINE_DIR)/6_2_detail_route.rpt: $(ENGINE_DIR)/6_2_detail_route.odb flow/report.tcl
+	$(ROUTED_REPORT) PARASITICS=extracted $(PNR_RUN) flow/report.tcl > $(basename $@)_report.log 2>&1
+
 # equivalence of the placed engine with its RTL
 EQUIV_DIR := $(ENGINE_DIR)/equiv
 .PHONY: equiv
@@ -122,12 +173,12 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/reference.v tools/e
 
 # top layout through global placement, with the engine's abstract
 ENGINE_VIEWS := $(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib
-TOP_LAYOUT = DESIGN=$(TOP) SDC_FILE=constraints/$(TOP).sdc \
+TOP_LAYOUT = DESIGN=$(TOP) SDC_FILE=constraints/$(TOP).sdc NUM_ENGINES=$(NUM_ENGINES) \
   BLOCK_LEF=$(ENGINE_DIR)/abstract/$(ENGINE).lef BLOCK_LIB=$(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib
 
 $(TOP_DIR)/2_floorplan.md5: $(TOP_DIR)/1_synth/synth.v $(ENGINE_VIEWS) constraints/$(TOP).sdc $(LAYOUT_COMMON) \
   flow/floorplan_top.tcl flow/$(TOP).tcl FORCE
-	$(call content_stamp)
+	$(call content_stamp,NUM_ENGINES=$(NUM_ENGINES))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.md5
 	$(TOP_LAYOUT) NETLIST=$(TOP_DIR)/1_synth/synth.v OUT=$(basename $@) \
@@ -171,6 +222,107 @@ check-floorplan-bad:
 	  --start $(BAD_FLOORPLAN)/start.def --placed $(BAD_FLOORPLAN)/placed.def --chains $(BAD_FLOORPLAN)/chains.txt \
 	  --lef $(KIT_LEF); then echo "the floorplan check passed a bad floorplan"; exit 1; fi
 
+# scan shift and x checks in the four-state simulator
+# the kit models only the R flavour of each cell, so the L and SL cells are renamed copies
+CHECKS_DIR := build/checks
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_FILES := asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v
+CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,$(CELL_MODEL_FILES)) \
+  $(foreach vt,L SL,$(addprefix $(CHECKS_DIR)/cells/$(vt)/,$(CELL_MODEL_FILES))) \
+  $(foreach macro,$(MACROS),rtl/macros/$(macro).v)
+SIM_TIME_LIMIT := 30m
+
+$(CHECKS_DIR)/cells/L/%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS_DIR)/cells/SL/%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# placed netlists with their chains and lockup latches
+$(CHECKS_DIR)/$(ENGINE)/netlist.v: $(ENGINE_DIR)/4_place.odb flow/netlist.tcl
+	@mkdir -p $(@D)
+	$(ENGINE_LAYOUT) IN=$(basename $<) OUT=$@ $(PNR_RUN) flow/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
+
+$(CHECKS_DIR)/$(TOP)/netlist.v: $(TOP_DIR)/4_place.odb flow/netlist.tcl
+	@mkdir -p $(@D)
+	$(TOP_LAYOUT) IN=$(basename $<) OUT=$@ $(PNR_RUN) flow/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
+
+# a bench passes on its exit code and its closing line together, and a time-out fails it
+define bench_run
+status=0; start=$$SECONDS; timeout $(SIM_TIME_LIMIT) $(1) > $(2) 2>&1 || status=$$?; \
+  grep -E '^(chain |SRAM |SCAN |XCHECK |ERROR|FATAL|ID read|[a-z_]+ unknown in|[0-9]+ clk cycles)' $(2) | head -60 || true; \
+  echo "$(2): exit $$status after $$((SECONDS - start)) s"; \
+  [ $$status -eq 0 ] && grep -q '^$(3)' $(2)
+endef
+
+# folder, netlist, chain list, further netlists, further options of the vector script
+define scan_shift
+@mkdir -p $(1)
+$(PYTHON) tests/scan/scan_vectors.py --netlist $(2) --chains $(3) --models $(CELL_MODELS) $(5) --out $(1)
+printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(4) $(2) +incdir+$(1) tests/scan/scan_shift_tb.sv > $(1)/files.f
+$(call bench_run,$(SIM_NETLIST_RUN) -f $(1)/files.f --top scan_shift_tb +vectors=$(1),$(1)/shift.log,SCAN SHIFT PASS)
+endef
+
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-case scan-shift-bad
+scan-shift: scan-shift-engine scan-shift-top
+
+scan-shift-engine: $(CHECKS_DIR)/$(ENGINE)/netlist.v $(ENGINE_DIR)/4_place_chains.txt $(CELL_MODELS)
+	$(call scan_shift,$(CHECKS_DIR)/$(ENGINE)/scan,$<,$(ENGINE_DIR)/4_place_chains.txt)
+
+# the top's chains 0 to 7 run through the engines, so every engine instance gets the engine's netlist
+scan-shift-top: $(CHECKS_DIR)/$(TOP)/netlist.v $(TOP_DIR)/4_place_chains.txt $(CHECKS_DIR)/$(ENGINE)/netlist.v \
+  $(ENGINE_DIR)/4_place_chains.txt $(CELL_MODELS)
+	$(call scan_shift,$(CHECKS_DIR)/$(TOP)/scan,$<,$(TOP_DIR)/4_place_chains.txt,$(CHECKS_DIR)/$(ENGINE)/netlist.v,\
+	  --block $(ENGINE) $(CHECKS_DIR)/$(ENGINE)/netlist.v $(ENGINE_DIR)/4_place_chains.txt)
+
+scan-shift-case: $(CELL_MODELS)
+	$(call scan_shift,$(CASE_DIR),$(NETLIST),$(CHAINS))
+
+# the intact small level must pass, and each broken copy must fail for its own reason
+SCAN_BAD := tests/cases/scan_bad
+define scan_shift_fails
+if $(MAKE) --no-print-directory scan-shift-case CASE_DIR=$(CHECKS_DIR)/scan_bad/$(1) NETLIST=$(SCAN_BAD)/$(2) \
+  CHAINS=$(SCAN_BAD)/$(3) > $(CHECKS_DIR)/scan_bad/$(1).log 2>&1; then echo "scan shift passed the $(1) case"; exit 1; fi
+grep -m1 '$(4)' $(CHECKS_DIR)/scan_bad/$(1).log || { tail -20 $(CHECKS_DIR)/scan_bad/$(1).log; echo "the $(1) case failed for another reason"; exit 1; }
+endef
+
+scan-shift-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_bad
+	$(MAKE) --no-print-directory scan-shift-case CASE_DIR=$(CHECKS_DIR)/scan_bad/intact NETLIST=$(SCAN_BAD)/netlist.v \
+	  CHAINS=$(SCAN_BAD)/chains.txt
+	$(call scan_shift_fails,order,netlist.v,chains_order.txt,the chain list differs)
+	$(call scan_shift_fails,head,netlist_head.v,chains.txt,starts at tie cell)
+	$(call scan_shift_fails,enable,netlist_enable.v,chains.txt,during shift)
+	$(call scan_shift_fails,gate,netlist_gate.v,chains.txt,chain 1 cycle)
+
+# control outputs after reset from an all-x start, in the top's RTL and in the placed engine
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_FILES := $(TOP_RTL) $(wildcard rtl/macros/*.v) tests/xcheck/xcheck_tb.sv
+
+.PHONY: xcheck xcheck-top xcheck-engine xcheck-bad
+xcheck: xcheck-top xcheck-engine
+
+xcheck-top:
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/top.f
+	$(call bench_run,$(SIM_RUN) -f $(XCHECK_DIR)/top.f --top xcheck_tb,$(XCHECK_DIR)/top.log,XCHECK PASS)
+
+xcheck-engine: $(CHECKS_DIR)/$(ENGINE)/netlist.v $(CELL_MODELS)
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $< tests/xcheck/xcheck_engine_tb.sv > $(XCHECK_DIR)/engine.f
+	$(call bench_run,$(SIM_NETLIST_RUN) -f $(XCHECK_DIR)/engine.f --top xcheck_engine_tb,$(XCHECK_DIR)/engine.log,XCHECK PASS)
+
+# a reset released after one cycle leaves the pipes' valid bits unknown, and the target passes only when the check fails
+xcheck-bad:
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/bad.f
+	if timeout $(SIM_TIME_LIMIT) $(SIM_RUN) -f $(XCHECK_DIR)/bad.f --top xcheck_tb +reset_cycles=1 > $(XCHECK_DIR)/bad.log 2>&1; \
+	  then echo "the x check passed an early reset release"; exit 1; fi
+	grep -m1 'se_out_valid unknown' $(XCHECK_DIR)/bad.log || { tail -20 $(XCHECK_DIR)/bad.log; echo "the early release failed for another reason"; exit 1; }
+
 # sign-off runs of CI: the sources and bench of each level, and the constraints and taps
 # before routing; mutants join with SIGNOFF_BENCH_CHECKS=lock,design,bench,mutants
 SIGNOFF_BENCH_CHECKS ?= lock,design,bench
@@ -195,9 +347,34 @@ early-top: $(TOP_DIR)/1_synth/synth.v $(ENGINE_CORNER_VIEWS)
 .PHONY: images
 images: $(foreach level,$(ENGINE_DIR) $(TOP_DIR),$(level)/2_floorplan.png $(level)/4_place.png)
 
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+
 %.png: %.def flow/image.tcl
-	DEF=$< IMAGE=$@ EXTRA_LEF="$(wildcard $(ENGINE_DIR)/abstract/$(ENGINE).lef)" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/image.tcl > $(basename $@)_image.log 2>&1
+	DEF=$< IMAGE=$@ IMAGE_VIEW=grid IMAGE_WIDTH=2000 EXTRA_LEF="$(wildcard $(ENGINE_DIR)/abstract/$(ENGINE).lef)" \
+	  $(IMAGE_RUN) > $(basename $@)_image.log 2>&1
+
+# the globally routed engine with its clock buffers and then its hold buffers highlighted
+$(ENGINE_DIR)/6_1_global_route.png: $(ENGINE_DIR)/6_1_global_route.odb flow/image.tcl
+	DEF=$(basename $<).def IMAGE=$(basename $@)_full.png IMAGE_VIEW=cells IMAGE_WIDTH=3200 IMAGE_HIGHLIGHT="clkbuf_* hold*" EXTRA_LEF= \
+	  $(IMAGE_RUN) > $(basename $@)_image.log 2>&1
+	convert $(basename $@)_full.png -resize 800x $@
+
+# small pictures of the placed levels for the documents, drawn at four times the width and
+# scaled down, since the viewer leaves out cells under about a pixel
+.PHONY: doc-images
+doc-images: doc/images/engine_placed.png doc/images/top_placed.png
+
+doc/images/engine_placed.png: $(ENGINE_DIR)/4_place.odb flow/image.tcl
+	@mkdir -p $(@D)
+	DEF=$(basename $<).def IMAGE=$(ENGINE_DIR)/engine_placed.png IMAGE_VIEW=cells IMAGE_WIDTH=3200 EXTRA_LEF= \
+	  $(IMAGE_RUN) > $(ENGINE_DIR)/engine_placed_image.log 2>&1
+	convert $(ENGINE_DIR)/engine_placed.png -resize 800x $@
+
+doc/images/top_placed.png: $(TOP_DIR)/4_place.odb $(ENGINE_DIR)/abstract/$(ENGINE).lef flow/image.tcl
+	@mkdir -p $(@D)
+	DEF=$(basename $<).def IMAGE=$(TOP_DIR)/top_placed.png IMAGE_VIEW=cells IMAGE_WIDTH=3200 EXTRA_LEF=$(ENGINE_DIR)/abstract/$(ENGINE).lef \
+	  $(IMAGE_RUN) > $(TOP_DIR)/top_placed_image.log 2>&1
+	convert $(TOP_DIR)/top_placed.png -resize 800x $@
 
 # ci, on every landing, with the sign-off benches beside the flow
 .PHONY: ci ci-bench ci-flow

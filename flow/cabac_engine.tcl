@@ -7,8 +7,7 @@ set core_margin_y 1.08
 set tap_distance 25
 
 # the outline keeps the top's die at 2:1 with two rows of engines, the spine between them
-# and plain channels between neighbours in a row
-set num_engines 8
+# and plain channels between neighbours in a row, for the engine count of the top's RTL
 set spine_height 42.0
 set channel_width 12.0
 set top_margin 5.4
@@ -25,6 +24,11 @@ set table_master fakeram_256x128
 set macro_channel 4.32
 set macro_halo 1.08
 set window_gap 1.08
+
+# macros stand on row boundaries with their M4 pins on tracks (0.048 um), which meet every 2.16 um,
+# and the inner columns' pins between two tracks of the layer above
+set macro_y_step 2.16
+set macro_via_layer M5
 
 # pins
 set pin_layer_vertical M5
@@ -54,3 +58,24 @@ set lockup_master DLLx1_ASAP7_75t_R
 
 # placement
 set place_density 0.62
+
+# clock tree
+# clock wires are estimated as M5 wires (19 ohm/um), in place of the platform's 51 ohm/um
+set clock_port_name clk
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+
+# memories hang on the tree behind a buffer of their own, a little ahead of the flops
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_buffer_delay 50
+set memory_clock_lead 20
+
+# chain-end lockup latches hang on the tree, behind a buffer of their own, ahead of the flops and
+# inside the 62.5 ps that port registers keep to the mean
+set lockup_clock_lead 25
+
+# repair behind the tree and on the global routes, at the slow and fast corners
+# hold read up to 17 ps worse on the detailed routes than on the placed estimate, so repair
+# keeps 5 ps in hand at each of its two steps
+set hold_margin 5

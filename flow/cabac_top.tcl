@@ -6,6 +6,7 @@ set x_step 0.432
 set channel_width 12.0
 set top_margin 5.4
 set engine_halo 1.08
+set engine_pin_layer M5
 set tap_distance 25
 
 # pins

@@ -52,6 +52,34 @@ proc check_macros {block} {
   }
 }
 
+# every signal pin of a macro is centred on a track of its layer, or the router finds no way in
+proc check_macro_pins {block} {
+  set off {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+      set grid [$block findTrackGrid $layer]
+      set box [$iterm getBBox]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set tracks [$grid getGridY]
+      } else {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set tracks [$grid getGridX]
+      }
+      if {[lsearch -sorted -integer $tracks $centre] < 0} {
+        lappend off "[$inst getName]/[$mterm getName]"
+      }
+    }
+  }
+  if {[llength $off]} {
+    fail_flow "[llength $off] macro pins lie off the tracks of their layer, such as [lrange $off 0 2]"
+  }
+}
+
 # every constraint matches an object, and every endpoint is timed
 proc check_constraints {log_text} {
   if {[regexp -line {^.*(not found|matches nothing|no objects? match).*$} $log_text line]} {

@@ -34,6 +34,10 @@ foreach inst [$block getInsts] {
 # outline
 # the engine's width follows its height so that the top's die stays 2:1, and the taps of
 # each row are counted in
+set num_engines $::env(NUM_ENGINES)
+if {$num_engines ni {6 8}} {
+  fail_flow "the top's RTL gives NUM_ENGINES '$num_engines', where 6 or 8 is legal"
+}
 set columns [expr {$num_engines / 2}]
 set width_offset [expr {(8.0 * $core_margin_y + 2.0 * $spine_height + 2.0 * $top_margin \
   - ($columns - 1) * $channel_width) / $columns - 2.0 * $core_margin_x}]
@@ -86,6 +90,25 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# an inner macro's pin column stands midway between two tracks of the layer above, so that the
+# router enters each pin on M4 from the side. With a track right over the column, every pin took
+# a via onto that one track, and the neighbours' vias shorted (632 router violations).
+proc clear_of_tracks {inst} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $::macro_via_layer]] getGridX]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set box [$iterm getBBox]; break }
+  }
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set target [expr {$origin + (floor(($centre - $origin) / double($pitch)) + 0.5) * $pitch}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  place_fixed $inst [expr {($x + $target - $centre) / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]
+}
+
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$die_width - $core_margin_x}]
@@ -97,33 +120,41 @@ set middle_y [expr {$die_height / 2.0}]
 # one column where the height allows, else with the window one column in
 set table_width [width_of $neighbor_row]
 set table_height [height_of $neighbor_row]
-set window_y [expr {$core_y0 + $window_gap}]
+set window_y [snap [expr {$core_y0 + $window_gap}] $macro_y_step]
 set window_top [expr {$window_y + [height_of $window]}]
 if {$window_top + 2 * $macro_halo + $table_height <= $core_y1} {
-  set table_west_y [expr {floor(($core_y1 - $table_height) / $row_pair) * $row_pair}]
+  set table_west_y [expr {floor(($core_y1 - $table_height) / $macro_y_step) * $macro_y_step}]
   set west_inner_x $core_x0
 } else {
-  set table_west_y [snap [expr {$middle_y - $table_height / 2.0}] $row_pair]
+  set table_west_y [snap [expr {$middle_y - $table_height / 2.0}] $macro_y_step]
   set west_inner_x [snap [expr {$core_x0 + $table_width + $macro_channel}] $x_step]
 }
 place_fixed $neighbor_row $core_x0 $table_west_y MY
 place_fixed $window $west_inner_x $window_y MY
+if {$west_inner_x > $core_x0} {
+  clear_of_tracks $window
+}
+set west_inner_x [expr {[lindex [$window getLocation] 0] / double($dbu)}]
 set west_face [expr {$west_inner_x + [width_of $window]}]
 
 # east edge, pins facing west
 # the init table stands outside and the context banks one column in, beside the arithmetic decoder
 set init_x [expr {$core_x1 - $table_width}]
-set table_y [snap [expr {$middle_y - $table_height / 2.0}] $row_pair]
+set table_y [snap [expr {$middle_y - $table_height / 2.0}] $macro_y_step]
 place_fixed $init_table $init_x $table_y R0
 set bank_width [width_of [lindex $context_banks 0]]
 set bank_height [height_of [lindex $context_banks 0]]
 set east_inner_x [snap [expr {$init_x - $macro_channel - $bank_width}] $x_step]
-set bank_y [snap [expr {$middle_y - $bank_height - $macro_halo / 2.0}] $row_pair]
+set bank_pitch [expr {ceil(($bank_height + $macro_halo) / $macro_y_step) * $macro_y_step}]
+set bank_y [snap [expr {$middle_y - $bank_pitch / 2.0 - $bank_height / 2.0}] $macro_y_step]
 place_fixed [lindex $context_banks 0] $east_inner_x $bank_y R0
-place_fixed [lindex $context_banks 1] $east_inner_x [expr {$bank_y + $bank_height + $macro_halo}] R0
+place_fixed [lindex $context_banks 1] $east_inner_x [expr {$bank_y + $bank_pitch}] R0
+foreach bank $context_banks { clear_of_tracks $bank }
+set east_inner_x [expr {[lindex [[lindex $context_banks 0] getLocation] 0] / double($dbu)}]
 set east_face $east_inner_x
 
 check_macros $block
+check_macro_pins $block
 
 # keep-outs
 # the escape channels take no cells, and a halo rings every macro
@@ -137,7 +168,7 @@ if {$west_inner_x > $core_x0} {
     [expr {min($table_west_y + $table_height, $window_top) + $macro_halo}]
 }
 blockage [expr {$east_inner_x + $bank_width}] [expr {max($table_y, $bank_y) - $macro_halo}] $init_x \
-  [expr {min($table_y + $table_height, $bank_y + 2 * $bank_height + $macro_halo) + $macro_halo}]
+  [expr {min($table_y + $table_height, $bank_y + $bank_pitch + $bank_height) + $macro_halo}]
 foreach inst $macros {
   set box [$inst getBBox]
   blockage [expr {max($core_x0, [$box xMin] / double($dbu) - $macro_halo)}] \

@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 }
 set engines [lmap entry [lsort -integer -index 0 $engines] {lindex $entry 1}]
 set engine_count [llength $engines]
-if {$engine_count < 6 || $engine_count % 2} {
-  fail_flow "expected an even number of engines from 6 to 8, found $engine_count"
+if {$engine_count != $::env(NUM_ENGINES)} {
+  fail_flow "the engine outline was derived for $::env(NUM_ENGINES) engines, and the netlist has $engine_count"
 }
 set columns [expr {$engine_count / 2}]
 set master [[lindex $engines 0] getMaster]
@@ -32,9 +32,15 @@ set engine_width [expr {[$master getWidth] / double($dbu)}]
 set engine_height [expr {[$master getHeight] / double($dbu)}]
 
 # outline
-# the die is 2:1, and the spine takes what the rows of engines leave
+# the die is 2:1, and the spine takes what the rows of engines leave. The engines stand on the
+# pitch of their pin layer's tracks, so the west margin is rounded up to it and the core's
+# width up to whole steps
 set channel [expr {floor($channel_width / $x_step) * $x_step}]
-set die_width [expr {$columns * $engine_width + ($columns - 1) * $channel + 2 * $top_margin}]
+set track_pitch [expr {[[[ord::get_db_tech] findLayer $engine_pin_layer] getPitch] / double($dbu)}]
+set side_margin [expr {ceil($top_margin / $track_pitch - 1e-6) * $track_pitch}]
+set engines_width [expr {$columns * $engine_width + ($columns - 1) * $channel}]
+set core_width [expr {ceil(($side_margin - $top_margin + $engines_width) / $x_step - 1e-6) * $x_step}]
+set die_width [expr {$core_width + 2 * $top_margin}]
 set die_height [expr {round($die_width / 2.0 / $row_pair) * $row_pair}]
 set spine [expr {$die_height - 2 * $engine_height - 2 * $top_margin}]
 if {$spine < 30.0} {
@@ -50,7 +56,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set spine_y0 [expr {$top_margin + $engine_height}]
 set spine_y1 [expr {$spine_y0 + $spine}]
 for {set column 0} {$column < $columns} {incr column} {
-  set x [expr {$top_margin + $column * ($engine_width + $channel)}]
+  set x [expr {$side_margin + $column * ($engine_width + $channel)}]
   foreach {inst y orient} [list [lindex $engines [expr {2 * $column}]] $spine_y1 R0 \
                                 [lindex $engines [expr {2 * $column + 1}]] $top_margin MX] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -58,6 +64,7 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 check_macros $block
+check_macro_pins $block
 
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $engine_halo -halo_width_y $engine_halo

@@ -86,6 +86,15 @@ proc net_driver {net} {
   return ""
 }
 
+# placement may have put buffers between an engine and the port
+proc chain_source {net} {
+  set driver [net_driver $net]
+  while {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  return $driver
+}
+
 proc remove_dead_cone {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
     set driver [net_driver $net]
@@ -94,6 +103,7 @@ proc remove_dead_cone {net} {
       return
     }
     set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} return
     set inputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
@@ -110,7 +120,7 @@ set lockups 0
 dict for {chain members} $chains {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set head [$port getNet]
-  set driver [net_driver $head]
+  set driver [chain_source $head]
   set from_block [expr {$driver ne "" && [[[$driver getInst] getMaster] isBlock]}]
   if {$from_block} {
     set net $head
