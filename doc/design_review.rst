@@ -71,8 +71,9 @@ named by their plusargs. A row whose cover is a layout run names the stage where
    * - 8
      - Six engines in two rows of three 118 x 104 um engines give a 1.5:1 die.
      - blocks the outline
-     - The engine outline is derived together with ``NUM_ENGINES`` (about 146 x 94 um for six).
-     - the floorplan check of the outline ratio
+     - The engine outline is derived together with ``NUM_ENGINES`` in the floorplan script. With six
+       engines of the synthesized size it is 174.5 x 112.9 um, and the top is 558.1 x 279.2 um.
+     - the floorplan check of the outline ratio (1.999 at six engines)
    * - 9
      - The ``clk_en`` flip-flop on the free-running clock sees the clock about 180 ps before the
        engine's other port registers, outside the 5% window that sign-off allows on ASAP7.

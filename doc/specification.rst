@@ -383,6 +383,20 @@ spine with the edge that carries all its signal pins. The bitstream pins are at 
 spine, the pipe pins at its east end and the AXI4-Lite pins in the middle of the north edge.
 Channels between engines in a row are plain channels of at most 12 um.
 
+.. list-table:: Outline with six engines, derived by the floorplan script from the synthesized area
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - engine die
+     - 174.53 x 112.86 um (core 172.80 x 110.70 um), 53.9% starting utilization
+   * - top die
+     - 558.14 x 279.18 um, ratio 1.999
+   * - spine
+     - 42.66 um
+   * - channels between engines
+     - 11.66 um
+
 .. list-table:: Planning estimates, replaced by the first synthesis
    :header-rows: 1
 

@@ -39,3 +39,23 @@ routing. The record named in the last column gives the paths, the diagnosis and 
      - not run
      - 9,344
      - `first synthesis and placement <2026-12-20-first-placement.rst>`_
+   * - 2
+     - ``cabac_engine``
+     - detailed routing, extracted
+     - +36.5
+     - 0
+     - +8.3
+     - none
+     - 0
+     - 7,318
+     - `six engines, engine routed <2026-12-20-engine-routed.rst>`_
+   * - 2
+     - ``cabac_top``, 6 engines
+     - global placement
+     - +34.7
+     - 0
+     - +21.3
+     - not run
+     - not run
+     - 7,887
+     - `six engines, engine routed <2026-12-20-engine-routed.rst>`_
