@@ -3,8 +3,8 @@ Six engines, engine routed
 
 With ``NUM_ENGINES`` at 6 the engine outline was derived again so that the top stays a 2:1 rectangle,
 and the engine was taken through clock tree, repair, global routing and detailed routing (flow of
-commit ``243d8a0``, RTL of commit ``f022439`` apart from the last two RTL commits, which change no
-cell count). The top was placed with six engines.
+commit ``243d8a0``, RTL of commit ``ef18754``, before the fixed-field writes of ``f022439``). The top
+was placed with six engines.
 
 .. image:: 2026-12-20-engine-global-route.png
    :width: 480
