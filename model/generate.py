@@ -311,6 +311,16 @@ def build_errors(seed):
     case.emit(desc, insert_emulation_prevention(result.data), result, code=ERR_MALFORMED)
     good_hevc(3, 8)
 
+    # H.264 mb_qp_delta out of range with input left over, then a slice on the same engine
+    if H264Chooser is not None:
+        desc = case.descriptor(1, 0, SLICE_P, 28, stream=20, first_unit=rng.randrange(20))
+        source = h264_source(case, rng.randrange(1 << 30), target_bins=1200, fault='qp_delta',
+                             fault_after=4)
+        result = case.encode(desc, source, allow_error=True)
+        trailer = bytes(rng.randrange(256) for _ in range(120))
+        case.emit(desc, insert_emulation_prevention(result.data + trailer), result, code=ERR_MALFORMED)
+        good_h264(1, 21)
+
     # unsupported parameter sets, HEVC 4:2:2 and H.264 field coding
     garbage = bytes(rng.randrange(256) for _ in range(90))
     case.emit(case.descriptor(4, 2, SLICE_I, 30, stream=9), insert_emulation_prevention(garbage),
@@ -347,6 +357,10 @@ def build_errors(seed):
     kept = len(pack_beats(escaped, desc.byte_offset)) // 2
     case.emit(desc, escaped[:16 * kept - desc.byte_offset], code=ERR_TRUNCATED, open_end=True)
     good_hevc(3, 19)
+
+    # truncated slice with nothing behind it on its engine
+    qp = 31
+    truncated(case.descriptor(4, 1, SLICE_B, qp, stream=22), hevc_source(qp, SLICE_B, target_bins=1200))
     return case
 
 
@@ -392,8 +406,8 @@ def build_tiles_pcm(seed):
     case.psets[0] = hevc_pset(128, 64, ctb=4, tiles=1, tile_columns_minus1=1, tile_rows_minus1=1,
                               column_bounds=[3, 0, 0, 0, 0, 0, 0], row_bounds=[2, 0, 0, 0, 0, 0, 0],
                               pcm=1)
-    case.psets[1] = hevc_pset(384, 64, ctb=5, tiles=1, tile_columns_minus1=2,
-                              column_bounds=[3, 7, 0, 0, 0, 0, 0], pcm=1, log2_min_pcm=3,
+    case.psets[1] = hevc_pset(640, 64, ctb=5, tiles=1, tile_columns_minus1=2,
+                              column_bounds=[5, 17, 0, 0, 0, 0, 0], pcm=1, log2_min_pcm=3,
                               log2_max_pcm=4)
     case.psets[2] = hevc_pset(192, 96, ctb=5, pcm=1, bit_depth_luma_minus8=2,
                               bit_depth_chroma_minus8=2, pcm_depth_luma_minus1=9,
@@ -413,11 +427,12 @@ def build_tiles_pcm(seed):
             case.good(desc, RandomSource(rng.randrange(1 << 30), profile, segment_ctbs=ctbs))
             engine += 1
 
-    # slice starting at the second tile
-    desc = case.descriptor(engine % 8, 1, SLICE_P, 32, stream=engine, first_unit=3)
-    profile = Profile.for_qp(32, inter=True, pcm=0.1)
-    case.good(desc, RandomSource(rng.randrange(1 << 30), profile, segment_ctbs=10))
-    engine += 1
+    # slices starting at the second tile and inside the third, past CTB column 16
+    for first, ctbs in ((5, 26), (37, 3)):
+        desc = case.descriptor(engine % 8, 1, SLICE_P, 32, stream=engine, first_unit=first)
+        profile = Profile.for_qp(32, inter=True, pcm=0.1)
+        case.good(desc, RandomSource(rng.randrange(1 << 30), profile, segment_ctbs=ctbs))
+        engine += 1
 
     # 10-bit samples with PCM
     for slice_type in (SLICE_I, SLICE_P):

@@ -22,6 +22,8 @@ module cabac_tb;
   localparam int RESET_LATENCY = 3;
   localparam int RELEASE_LIMIT = 8;
   localparam int READY_GRACE = 16;
+  // ready of a stopped engine waits for the grant and then for the gated clock to be seen, four cycles more
+  localparam int WAKE_READY_CYCLES = 10;
   localparam int AXIL_TIMEOUT = 400;
 
   localparam int PRESENT_NONE = 0;
@@ -181,6 +183,9 @@ module cabac_tb;
   // dma model
   int dma_mode;
   bit dma_random;
+  bit dma_before_push;
+  int wake_engine;
+  longint wake_accept_cycle;
   int dma_idle_percent;
   int dma_next;
   int present_kind;
@@ -548,6 +553,13 @@ module cabac_tb;
   endfunction
 
   function automatic void check_ready_rule();
+    if (wake_engine >= 0 && bs_in_ready[wake_engine] === 1'b1) begin
+      if (wake_accept_cycle < 0 || cycle - wake_accept_cycle < WAKE_READY_CYCLES) begin
+        fail($sformatf("bs_in_ready[%0d] high %0d cycles after the push to its stopped engine, expected %0d or more",
+                       wake_engine, wake_accept_cycle < 0 ? -1 : cycle - wake_accept_cycle, WAKE_READY_CYCLES));
+      end
+      wake_engine = -1;
+    end
     for (int engine = 0; engine < num_engines; engine++) begin
       if (open_jobs[engine] > 0 || dma_head[engine] < dma_tail[engine]) begin
         last_busy_cycle[engine] = cycle;
@@ -790,6 +802,9 @@ module cabac_tb;
         if (slot_write_address[master_slot] == REG_DESC_PUSH && first_push_cycle < 0) begin
           first_push_cycle = cycle;
         end
+        if (slot_write_address[master_slot] == REG_DESC_PUSH && data_done) begin
+          wake_accept_cycle = cycle;
+        end
         s_axil_awvalid <= 1'b0;
         last_accept_in_clk_reset = clk_reset_window;
         last_accept_in_axil_reset = axil_reset_window;
@@ -797,6 +812,9 @@ module cabac_tb;
       if (!data_done && s_axil_wready === 1'b1) begin
         data_done = 1'b1;
         s_axil_wvalid <= 1'b0;
+        if (slot_write_address[master_slot] == REG_DESC_PUSH && address_done) begin
+          wake_accept_cycle = cycle;
+        end
       end
       if (!read_done && s_axil_arready === 1'b1) begin
         read_done = 1'b1;
@@ -1050,17 +1068,25 @@ module cabac_tb;
       expect_last_error[engine] = {job_desc0[job][12:7], code};
     end
 
+    if (dma_before_push) begin
+      dma_list[engine][dma_tail[engine]] = job;
+      dma_tail[engine]++;
+    end
+
     write_ok(REG_DESC0, job_desc0[job]);
     write_ok(REG_DESC1, slice_field(slice, F_DESC1));
     write_ok(REG_DESC2, slice_field(slice, F_DESC2));
     write_strobe = push_strobe;
+    job_released[job] = dma_before_push;
     write_done(REG_DESC_PUSH, 32'h1);
     write_strobe = 4'hF;
     job_push_cycle[job] = cycle;
 
-    job_released[job] = 1'b1;
-    dma_list[engine][dma_tail[engine]] = job;
-    dma_tail[engine]++;
+    if (!dma_before_push) begin
+      job_released[job] = 1'b1;
+      dma_list[engine][dma_tail[engine]] = job;
+      dma_tail[engine]++;
+    end
   endtask
 
   task automatic push_jobs(input int from, input int to);
@@ -1370,6 +1396,31 @@ module cabac_tb;
     dma_mode = DMA_JOBS;
     push_jobs(0, job_total);
     wait_for_jobs(work_limit);
+  endtask
+
+  // each replay goes to an engine whose clock has stopped, with its beats offered before the push
+  task automatic run_wake();
+    int job;
+    int woken;
+    woken = 0;
+    dma_before_push = 1'b1;
+    for (int slice = 0; slice < set_slices && woken < 3; slice++) begin
+      if (!slice_replayable(slice)) begin
+        continue;
+      end
+      wait_clk(300);
+      job = add_job(slice, set_engine(slice), set_pipe(slice));
+      wake_engine = set_engine(slice);
+      wake_accept_cycle = -1;
+      push_jobs(job, job + 1);
+      wait_for_jobs(work_limit);
+      woken++;
+    end
+    dma_before_push = 1'b0;
+    wake_engine = -1;
+    if (woken == 0) begin
+      fail("no slice to replay on an idle engine");
+    end
   endtask
 
   task automatic run_mixed();
@@ -1934,6 +1985,9 @@ module cabac_tb;
     reply_ticket = 0;
     write_strobe = 4'hF;
     push_strobe = 4'hF;
+    dma_before_push = 1'b0;
+    wake_engine = -1;
+    wake_accept_cycle = -1;
     expect_overflow = 1'b0;
     expect_bad_tag = 1'b0;
     test_mode = 1'b0;
@@ -2016,6 +2070,7 @@ module cabac_tb;
       "basic": begin
         set_all_ready(READY_RANDOM, 70);
         run_plain();
+        run_wake();
       end
       "stress": run_stress();
       default: fail($sformatf("unknown test %s", test_name));
