@@ -46,9 +46,11 @@ set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival axil_clk]
 
 # resets: each enters its own two-stage synchronizer, on both edges, so only the wire from the
-# pin to the first stage is bounded, at half a core period to keep the pin anywhere on the die
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$register_clock 0 [get_ports axil_rst_n]
+# pin to the first stage is bounded, at half a core period to keep the pin anywhere on the die.
+# The delays count from the clock edge at the pin, not from the tree's mean arrival, which the
+# bound leaves out.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
 set_max_delay -ignore_clock_latency 625 -from [get_ports {rst_n axil_rst_n}]
 # no hold check: the synchronizer's first stage takes any arrival
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
