@@ -25,7 +25,8 @@ NUM_ENGINES := $(shell sed -n 's/^ *parameter int NUM_ENGINES = \([0-9]*\).*/\1/
 .PHONY: all engine top synth ci clean-flow FORCE
 all: engine top
 ENGINE_CORNER_VIEWS := $(foreach corner,SS TT FF,$(ENGINE_DIR)/abstract/$(ENGINE)_$(corner).lib)
-engine: $(ENGINE_DIR)/4_place.rpt $(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_CORNER_VIEWS)
+engine: $(ENGINE_DIR)/4_place.rpt $(ENGINE_DIR)/6_2_detail_route.rpt $(ENGINE_DIR)/6_final.gds \
+  $(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_CORNER_VIEWS)
 top: $(TOP_DIR)/4_place.rpt
 synth: $(ENGINE_DIR)/1_synth/synth.v $(TOP_DIR)/1_synth/synth.v
 
@@ -91,66 +92,100 @@ $(ENGINE_DIR)/4_place.odb: $(ENGINE_DIR)/4_place.md5
 $(ENGINE_DIR)/4_place.rpt: $(ENGINE_DIR)/4_place.odb flow/report.tcl
 	$(ENGINE_LAYOUT) SIGNOFF_MODE=func IN=$(basename $<) OUT=$@ $(PNR_RUN) flow/report.tcl > $(basename $@)_report.log 2>&1
 
-# engine views from the placed engine, one corner a session
-$(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib &: $(ENGINE_DIR)/4_place.odb flow/abstract.tcl
-	$(ENGINE_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=SS IN=$(ENGINE_DIR)/4_place OUT=$(ENGINE_DIR)/abstract \
+# engine views from the final engine, one corner a session
+$(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib &: $(ENGINE_DIR)/6_final.odb flow/abstract.tcl
+	$(ENGINE_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=SS IN=$(ENGINE_DIR)/6_final OUT=$(ENGINE_DIR)/abstract \
 	  $(PNR_RUN) flow/abstract.tcl > $(ENGINE_DIR)/abstract_SS.log 2>&1 || { grep -E "ERROR|Error" $(ENGINE_DIR)/abstract_SS.log | head; exit 1; }
 
-$(ENGINE_DIR)/abstract/$(ENGINE)_TT.lib: $(ENGINE_DIR)/4_place.odb flow/abstract.tcl
-	$(ENGINE_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=TT VIEW_LIBS="$(LIB_TYPICAL)" IN=$(ENGINE_DIR)/4_place OUT=$(@D) \
+$(ENGINE_DIR)/abstract/$(ENGINE)_TT.lib: $(ENGINE_DIR)/6_final.odb flow/abstract.tcl
+	$(ENGINE_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=TT VIEW_LIBS="$(LIB_TYPICAL)" IN=$(ENGINE_DIR)/6_final OUT=$(@D) \
 	  $(PNR_RUN) flow/abstract.tcl > $(ENGINE_DIR)/abstract_TT.log 2>&1
 
-$(ENGINE_DIR)/abstract/$(ENGINE)_FF.lib: $(ENGINE_DIR)/4_place.odb flow/abstract.tcl
-	$(ENGINE_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=FF VIEW_LIBS="$(LIB_FAST)" IN=$(ENGINE_DIR)/4_place OUT=$(@D) \
+$(ENGINE_DIR)/abstract/$(ENGINE)_FF.lib: $(ENGINE_DIR)/6_final.odb flow/abstract.tcl
+	$(ENGINE_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=FF VIEW_LIBS="$(LIB_FAST)" IN=$(ENGINE_DIR)/6_final OUT=$(@D) \
 	  $(PNR_RUN) flow/abstract.tcl > $(ENGINE_DIR)/abstract_FF.log 2>&1
 
-# engine clock tree, repair behind it and routing, each stage judged before the next
-.PHONY: engine-cts engine-route
-engine-cts: $(ENGINE_DIR)/5_1_cts.rpt $(ENGINE_DIR)/5_2_cts_repair.rpt
-engine-route: $(ENGINE_DIR)/6_1_global_route.rpt $(ENGINE_DIR)/6_1_global_route.png $(ENGINE_DIR)/6_2_detail_route.rpt
+# clock tree, repair behind it, routing and the final stage of either level, each stage judged
+# before the next: level folder, layout variables, tree script, blocks to merge into the GDS
+define layout_stages
+$(1)/5_1_cts.md5: $(1)/4_place.odb $$(LAYOUT_COMMON) flow/$(3).tcl flow/$$(notdir $(1)).tcl FORCE
+	$$(call content_stamp)
 
-$(ENGINE_DIR)/5_1_cts.md5: $(ENGINE_DIR)/4_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/$(ENGINE).tcl FORCE
-	$(call content_stamp)
+$(1)/5_1_cts.odb: $(1)/5_1_cts.md5
+	$$($(2)) IN=$(1)/4_place OUT=$$(basename $$@) \
+	  $$(PNR_RUN) flow/$(3).tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
 
-$(ENGINE_DIR)/5_1_cts.odb: $(ENGINE_DIR)/5_1_cts.md5
-	$(ENGINE_LAYOUT) IN=$(ENGINE_DIR)/4_place OUT=$(basename $@) \
-	  $(PNR_RUN) flow/cts.tcl > $(basename $@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $(basename $@).log | head; exit 1; }
+$(1)/5_2_cts_repair.md5: $(1)/5_1_cts.odb constraints/$$(notdir $(1)).sdc $$(LAYOUT_COMMON) flow/cts_repair.tcl flow/$$(notdir $(1)).tcl FORCE
+	$$(call content_stamp)
 
-$(ENGINE_DIR)/5_2_cts_repair.md5: $(ENGINE_DIR)/5_1_cts.odb constraints/$(ENGINE).sdc $(LAYOUT_COMMON) flow/cts_repair.tcl \
-  flow/$(ENGINE).tcl FORCE
-	$(call content_stamp)
+$(1)/5_2_cts_repair.odb: $(1)/5_2_cts_repair.md5
+	$$($(2)) TWO_CORNERS=1 IN=$(1)/5_1_cts OUT=$$(basename $$@) \
+	  $$(PNR_RUN) flow/cts_repair.tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
 
-$(ENGINE_DIR)/5_2_cts_repair.odb: $(ENGINE_DIR)/5_2_cts_repair.md5
-	$(ENGINE_LAYOUT) TWO_CORNERS=1 IN=$(ENGINE_DIR)/5_1_cts OUT=$(basename $@) \
-	  $(PNR_RUN) flow/cts_repair.tcl > $(basename $@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $(basename $@).log | head; exit 1; }
+$(1)/6_1_global_route.md5: $(1)/5_2_cts_repair.odb constraints/$$(notdir $(1)).sdc $$(LAYOUT_COMMON) flow/global_route.tcl flow/$$(notdir $(1)).tcl FORCE
+	$$(call content_stamp)
 
-$(ENGINE_DIR)/6_1_global_route.md5: $(ENGINE_DIR)/5_2_cts_repair.odb constraints/$(ENGINE).sdc $(LAYOUT_COMMON) \
-  flow/global_route.tcl flow/$(ENGINE).tcl FORCE
-	$(call content_stamp)
+$(1)/6_1_global_route.odb: $(1)/6_1_global_route.md5
+	$$($(2)) TWO_CORNERS=1 IN=$(1)/5_2_cts_repair OUT=$$(basename $$@) \
+	  $$(PNR_RUN) flow/global_route.tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
 
-$(ENGINE_DIR)/6_1_global_route.odb: $(ENGINE_DIR)/6_1_global_route.md5
-	$(ENGINE_LAYOUT) TWO_CORNERS=1 IN=$(ENGINE_DIR)/5_2_cts_repair OUT=$(basename $@) \
-	  $(PNR_RUN) flow/global_route.tcl > $(basename $@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $(basename $@).log | head; exit 1; }
+$(1)/6_2_detail_route.md5: $(1)/6_1_global_route.odb constraints/$$(notdir $(1)).sdc $$(LAYOUT_COMMON) flow/detail_route.tcl flow/$$(notdir $(1)).tcl FORCE
+	$$(call content_stamp)
 
-$(ENGINE_DIR)/6_2_detail_route.md5: $(ENGINE_DIR)/6_1_global_route.odb constraints/$(ENGINE).sdc $(LAYOUT_COMMON) \
-  flow/detail_route.tcl flow/$(ENGINE).tcl FORCE
-	$(call content_stamp)
+$(1)/6_2_detail_route.odb: $(1)/6_2_detail_route.md5
+	$$($(2)) TWO_CORNERS=1 IN=$(1)/6_1_global_route OUT=$$(basename $$@) \
+	  $$(PNR_RUN) flow/detail_route.tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
 
-$(ENGINE_DIR)/6_2_detail_route.odb: $(ENGINE_DIR)/6_2_detail_route.md5
-	$(ENGINE_LAYOUT) TWO_CORNERS=1 IN=$(ENGINE_DIR)/6_1_global_route OUT=$(basename $@) \
-	  $(PNR_RUN) flow/detail_route.tcl > $(basename $@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $(basename $@).log | head; exit 1; }
+$(1)/6_final.md5: $(1)/6_2_detail_route.odb $$(LAYOUT_COMMON) flow/final.tcl flow/$$(notdir $(1)).tcl FORCE
+	$$(call content_stamp)
+
+$(1)/6_final.odb: $(1)/6_final.md5
+	$$($(2)) IN=$(1)/6_2_detail_route OUT=$$(basename $$@) \
+	  $$(PNR_RUN) flow/final.tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
+
+$(1)/6_final.gds: $(1)/6_final.odb flow/gds_merge.py $(4)
+	$$(GDS_MERGE) -rd def_file=$$(basename $$<).def -rd top=$$(notdir $(1)) -rd out=$$@ $$(if $(4),-rd blocks="$(4)") \
+	  > $$(basename $$@)_gds.log 2>&1 || { tail -5 $$(basename $$@)_gds.log; exit 1; }
 
 # reports behind the tree time the propagated clocks against the SDC read again
-ROUTED_REPORT = $(ENGINE_LAYOUT) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 TWO_CORNERS=1 IN=$(basename $<) OUT=$@
+$(1)/5_%.rpt: $(1)/5_%.odb flow/report.tcl
+	$$($(2)) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 TWO_CORNERS=1 IN=$$(basename $$<) OUT=$$@ \
+	  $$(PNR_RUN) flow/report.tcl > $$(basename $$@)_report.log 2>&1
 
-$(ENGINE_DIR)/5_%.rpt: $(ENGINE_DIR)/5_%.odb flow/report.tcl
-	$(ROUTED_REPORT) $(PNR_RUN) flow/report.tcl > $(basename $@)_report.log 2>&1
+$(1)/6_1_global_route.rpt: $(1)/6_1_global_route.odb flow/report.tcl
+	$$($(2)) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 TWO_CORNERS=1 PARASITICS=global_routing IN=$$(basename $$<) OUT=$$@ \
+	  $$(PNR_RUN) flow/report.tcl > $$(basename $$@)_report.log 2>&1
 
-$(ENGINE_DIR)/6_1_global_route.rpt: $(ENGINE_DIR)/6_1_global_route.odb flow/report.tcl
-	$(ROUTED_REPORT) PARASITICS=global_routing $(PNR_RUN) flow/report.tcl > $(basename $@)_report.log 2>&1
+$(1)/6_2_detail_route.rpt: $(1)/6_2_detail_route.odb flow/report.tcl
+	$$($(2)) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 TWO_CORNERS=1 PARASITICS=extracted IN=$$(basename $$<) OUT=$$@ \
+	  $$(PNR_RUN) flow/report.tcl > $$(basename $$@)_report.log 2>&1
 
-$(ENGINE_DIR)/6_2_detail_route.rpt: $(ENGINE_DIR)/6_2_detail_route.odb flow/report.tcl
-	$(ROUTED_REPORT) PARASITICS=extracted $(PNR_RUN) flow/report.tcl > $(basename $@)_report.log 2>&1
+# the globally routed level with its clock buffers and then its hold buffers highlighted
+$(1)/6_1_global_route.png: $(1)/6_1_global_route.odb flow/image.tcl
+	DEF=$$(basename $$<).def IMAGE=$$(basename $$@)_full.png IMAGE_VIEW=cells IMAGE_WIDTH=3200 IMAGE_HIGHLIGHT="clkbuf_* hold*" \
+	  EXTRA_LEF="$(5)" $$(IMAGE_RUN) > $$(basename $$@)_image.log 2>&1
+	convert $$(basename $$@)_full.png -resize 800x $$@
+
+$(1)/6_final.png: $(1)/6_final.odb flow/image.tcl
+	DEF=$$(basename $$<).def IMAGE=$$(basename $$@)_full.png IMAGE_VIEW=cells IMAGE_WIDTH=3200 EXTRA_LEF="$(5)" \
+	  $$(IMAGE_RUN) > $$(basename $$@)_image.log 2>&1
+	convert $$(basename $$@)_full.png -resize 800x $$@
+endef
+
+# the memories have no drawn layout in the kit, so their cells stay empty in the GDS
+GDS_MERGE = klayout -zz -r flow/gds_merge.py -rd tech_file=$(KLAYOUT_TECH) -rd lefs="$(abspath $(KIT_LEF) $(wildcard $(ENGINE_DIR)/abstract/$(ENGINE).lef))" \
+  -rd gds="$(CELL_GDS)" -rd empty='fake(ram|regfile)_.*'
+
+$(eval $(call layout_stages,$(ENGINE_DIR),ENGINE_LAYOUT,cts,,))
+$(eval $(call layout_stages,$(TOP_DIR),TOP_LAYOUT,cts_top,$(ENGINE_DIR)/6_final.gds,$(ENGINE_DIR)/abstract/$(ENGINE).lef))
+
+.PHONY: engine-cts engine-route engine-final top-cts top-route top-final
+engine-cts: $(ENGINE_DIR)/5_1_cts.rpt $(ENGINE_DIR)/5_2_cts_repair.rpt
+engine-route: engine-cts $(ENGINE_DIR)/6_1_global_route.rpt $(ENGINE_DIR)/6_1_global_route.png $(ENGINE_DIR)/6_2_detail_route.rpt
+engine-final: engine-route $(ENGINE_DIR)/6_final.gds $(ENGINE_DIR)/6_final.png
+top-cts: $(TOP_DIR)/5_1_cts.rpt $(TOP_DIR)/5_2_cts_repair.rpt
+top-route: top-cts $(TOP_DIR)/6_1_global_route.rpt $(TOP_DIR)/6_1_global_route.png $(TOP_DIR)/6_2_detail_route.rpt
+top-final: top-route $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 
 # equivalence of the placed engine with its RTL
 EQUIV_DIR := $(ENGINE_DIR)/equiv
@@ -174,7 +209,8 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/reference.v tools/e
 # top layout through global placement, with the engine's abstract
 ENGINE_VIEWS := $(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib
 TOP_LAYOUT = DESIGN=$(TOP) SDC_FILE=constraints/$(TOP).sdc NUM_ENGINES=$(NUM_ENGINES) \
-  BLOCK_LEF=$(ENGINE_DIR)/abstract/$(ENGINE).lef BLOCK_LIB=$(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib
+  BLOCK_LEF=$(ENGINE_DIR)/abstract/$(ENGINE).lef BLOCK_LIB=$(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib \
+  BLOCK_LIB_FAST=$(ENGINE_DIR)/abstract/$(ENGINE)_FF.lib
 
 $(TOP_DIR)/2_floorplan.md5: $(TOP_DIR)/1_synth/synth.v $(ENGINE_VIEWS) constraints/$(TOP).sdc $(LAYOUT_COMMON) \
   flow/floorplan_top.tcl flow/$(TOP).tcl FORCE
@@ -352,12 +388,6 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 %.png: %.def flow/image.tcl
 	DEF=$< IMAGE=$@ IMAGE_VIEW=grid IMAGE_WIDTH=2000 EXTRA_LEF="$(wildcard $(ENGINE_DIR)/abstract/$(ENGINE).lef)" \
 	  $(IMAGE_RUN) > $(basename $@)_image.log 2>&1
-
-# the globally routed engine with its clock buffers and then its hold buffers highlighted
-$(ENGINE_DIR)/6_1_global_route.png: $(ENGINE_DIR)/6_1_global_route.odb flow/image.tcl
-	DEF=$(basename $<).def IMAGE=$(basename $@)_full.png IMAGE_VIEW=cells IMAGE_WIDTH=3200 IMAGE_HIGHLIGHT="clkbuf_* hold*" EXTRA_LEF= \
-	  $(IMAGE_RUN) > $(basename $@)_image.log 2>&1
-	convert $(basename $@)_full.png -resize 800x $@
 
 # small pictures of the placed levels for the documents, drawn at four times the width and
 # scaled down, since the viewer leaves out cells under about a pixel

@@ -1,8 +1,12 @@
 source flow/load.tcl
 read_db $::env(IN).odb
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# the view is taken from the routed block with its extracted wires and built clock tree
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics
 
 file mkdir $::env(OUT)
 set name $::env(DESIGN)_$::env(VIEW_CORNER)

@@ -49,3 +49,18 @@ set lockup_master DLLx1_ASAP7_75t_R
 
 # placement
 set place_density 0.45
+
+# clock tree
+# both trees reach the engines' clock pins and the spine flops; the builder balances the engines
+# by the insertion delay that their timing views give
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+
+# the axil_clk tree is delayed at its root, a buffer at a time, to the clk tree's mean arrival
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 10
+set clock_delay_limit 20
+
+# repair behind the tree and on the global routes
+set hold_margin 5

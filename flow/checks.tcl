@@ -87,10 +87,28 @@ proc check_constraints {log_text} {
   }
 }
 
+# an input that nothing reads is listed by the timer as an endpoint, and is left to the
+# structure check of sign-off
 proc check_timed_endpoints {} {
-  set text [sta::with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock }]
-  if {[regexp {[Uu]nconstrained|no clock} $report]} {
-    puts $report
+  set report [sta::with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }]
+  set unread {}
+  set rest {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {There are \d+ unconstrained endpoints} $name]} continue
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"
+        && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+      lappend unread $name
+    } else {
+      lappend rest $line
+    }
+  }
+  if {[llength $unread]} {
+    puts "unread inputs, not timed: $unread"
+  }
+  if {[llength $rest]} {
+    puts $text
     fail_flow "unconstrained endpoints or unclocked registers"
   }
 }

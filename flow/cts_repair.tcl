@@ -18,6 +18,20 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# unread inputs keep their port buffers, which repair would take out as unloaded
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+      set_dont_touch [get_cells [$inst getName]]
+      puts "kept [$inst getName] on unread input [$bterm getName]"
+    }
+  }
+}
+
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement

@@ -19,14 +19,16 @@ close $report
 set faults [check_wiring]
 puts "router violations $violations, wiring faults $faults"
 
+# saved before extraction, which drops the router's patches
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+
 extract_parasitics -for_timing
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
-write_db $::env(OUT).odb
-write_def $::env(OUT).def
 
 # the routes are saved for a look before a stage that leaves faults fails
 if {$violations || $faults} {

@@ -25,7 +25,13 @@ if {[info exists ::env(TWO_CORNERS)]} {
 # cells that repair and the clock tree may not add
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 
+# hardened blocks: their slow view, and their fast view at the fast corner
 if {[info exists ::env(BLOCK_LEF)]} {
   foreach lef $::env(BLOCK_LEF) { read_lef $lef }
-  foreach lib $::env(BLOCK_LIB) { read_liberty $lib }
+  if {[info exists ::env(TWO_CORNERS)]} {
+    foreach lib $::env(BLOCK_LIB) { read_liberty -corner slow $lib }
+    foreach lib $::env(BLOCK_LIB_FAST) { read_liberty -corner fast $lib }
+  } else {
+    foreach lib $::env(BLOCK_LIB) { read_liberty $lib }
+  }
 }

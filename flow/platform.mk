@@ -20,3 +20,7 @@ export MACRO_LEF := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEF := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export PLATFORM_DIR
+
+# drawn cells and the layer map for streaming
+export CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
