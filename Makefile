@@ -187,6 +187,37 @@ top-cts: $(TOP_DIR)/5_1_cts.rpt $(TOP_DIR)/5_2_cts_repair.rpt
 top-route: top-cts $(TOP_DIR)/6_1_global_route.rpt $(TOP_DIR)/6_1_global_route.png $(TOP_DIR)/6_2_detail_route.rpt
 top-final: top-route $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 
+# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
+HANDOFF_DIR := build/handoff
+TOP_CORNER_VIEWS := $(foreach corner,SS TT FF,$(TOP_DIR)/abstract/$(TOP)_$(corner).lib)
+
+$(TOP_DIR)/abstract/$(TOP).lef $(TOP_DIR)/abstract/$(TOP)_SS.lib &: $(TOP_DIR)/6_final.odb flow/abstract.tcl
+	$(TOP_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=SS IN=$(TOP_DIR)/6_final OUT=$(TOP_DIR)/abstract \
+	  $(PNR_RUN) flow/abstract.tcl > $(TOP_DIR)/abstract_SS.log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/abstract_SS.log | head; exit 1; }
+
+$(TOP_DIR)/abstract/$(TOP)_%.lib: $(TOP_DIR)/6_final.odb flow/abstract.tcl $(ENGINE_DIR)/abstract/$(ENGINE)_%.lib
+	$(TOP_LAYOUT) BLOCK_LIB=$(ENGINE_DIR)/abstract/$(ENGINE)_$*.lib TIMING_VIEW=1 VIEW_CORNER=$* \
+	  VIEW_LIBS="$(if $(filter TT,$*),$(LIB_TYPICAL),$(LIB_FAST))" IN=$(TOP_DIR)/6_final OUT=$(@D) \
+	  $(PNR_RUN) flow/abstract.tcl > $(TOP_DIR)/abstract_$*.log 2>&1
+
+$(HANDOFF_DIR)/%_func.sdc $(HANDOFF_DIR)/%_shift.sdc: build/%/6_final.odb flow/write_sdc.tcl constraints/%.sdc
+	@mkdir -p $(@D)
+	for mode in func shift; do \
+	  $(if $(filter $(TOP),$*),$(TOP_LAYOUT),$(ENGINE_LAYOUT)) SIGNOFF_MODE=$$mode IN=build/$*/6_final OUT=$(HANDOFF_DIR)/$*_$$mode.sdc \
+	    $(PNR_RUN) flow/write_sdc.tcl > $(HANDOFF_DIR)/$*_$$mode.sdc.log 2>&1 || { tail -5 $(HANDOFF_DIR)/$*_$$mode.sdc.log; exit 1; }; \
+	done
+
+.PHONY: handoff
+handoff: $(ENGINE_DIR)/6_final.gds $(TOP_DIR)/6_final.gds $(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_CORNER_VIEWS) \
+  $(TOP_DIR)/abstract/$(TOP).lef $(TOP_CORNER_VIEWS) $(HANDOFF_DIR)/$(ENGINE)_func.sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
+	for level in $(ENGINE) $(TOP); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/abstract/$$level.lef build/$$level/abstract/$$level.spef \
+	    build/$$level/abstract/$${level}_*.lib $(HANDOFF_DIR)/$${level}_*.sdc $(HANDOFF_DIR)/$$level/; \
+	  (cd $(HANDOFF_DIR)/$$level && mv 6_final.gds $$level.gds && mv 6_final.v $$level.v && md5sum * > MD5SUMS); \
+	done
+	@for level in $(ENGINE) $(TOP); do echo "$$level:"; ls $(HANDOFF_DIR)/$$level; done
+
 # equivalence of the placed engine with its RTL
 EQUIV_DIR := $(ENGINE_DIR)/equiv
 .PHONY: equiv

@@ -13,4 +13,5 @@ set name $::env(DESIGN)_$::env(VIEW_CORNER)
 write_timing_model -library_name $name -cell_name $::env(DESIGN) $::env(OUT)/$name.lib
 if {$::env(VIEW_CORNER) eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN).lef
+  write_spef $::env(OUT)/$::env(DESIGN).spef
 }
