@@ -136,11 +136,18 @@ $(1)/6_2_detail_route.odb: $(1)/6_2_detail_route.md5
 	$$($(2)) TWO_CORNERS=1 IN=$(1)/6_1_global_route OUT=$$(basename $$@) \
 	  $$(PNR_RUN) flow/detail_route.tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
 
-$(1)/6_final.md5: $(1)/6_2_detail_route.odb $$(LAYOUT_COMMON) flow/final.tcl flow/$$(notdir $(1)).tcl FORCE
+$(1)/6_3_eco.md5: $(1)/6_2_detail_route.odb constraints/$$(notdir $(1)).sdc $$(LAYOUT_COMMON) flow/eco.tcl flow/$$(notdir $(1)).tcl FORCE
+	$$(call content_stamp)
+
+$(1)/6_3_eco.odb: $(1)/6_3_eco.md5
+	$$($(2)) SIGNOFF_MODE=func TWO_CORNERS=1 IN=$(1)/6_2_detail_route OUT=$$(basename $$@) \
+	  $$(PNR_RUN) flow/eco.tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
+
+$(1)/6_final.md5: $(1)/6_3_eco.odb $$(LAYOUT_COMMON) flow/final.tcl flow/$$(notdir $(1)).tcl FORCE
 	$$(call content_stamp)
 
 $(1)/6_final.odb: $(1)/6_final.md5
-	$$($(2)) IN=$(1)/6_2_detail_route OUT=$$(basename $$@) \
+	$$($(2)) IN=$(1)/6_3_eco OUT=$$(basename $$@) \
 	  $$(PNR_RUN) flow/final.tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
 
 $(1)/6_final.gds: $(1)/6_final.odb flow/gds_merge.py $(4)
@@ -154,6 +161,10 @@ $(1)/5_%.rpt: $(1)/5_%.odb flow/report.tcl
 
 $(1)/6_1_global_route.rpt: $(1)/6_1_global_route.odb flow/report.tcl
 	$$($(2)) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 TWO_CORNERS=1 PARASITICS=global_routing IN=$$(basename $$<) OUT=$$@ \
+	  $$(PNR_RUN) flow/report.tcl > $$(basename $$@)_report.log 2>&1
+
+$(1)/6_3_eco.rpt: $(1)/6_3_eco.odb flow/report.tcl
+	$$($(2)) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 TWO_CORNERS=1 PARASITICS=extracted IN=$$(basename $$<) OUT=$$@ \
 	  $$(PNR_RUN) flow/report.tcl > $$(basename $$@)_report.log 2>&1
 
 $(1)/6_2_detail_route.rpt: $(1)/6_2_detail_route.odb flow/report.tcl
@@ -182,10 +193,10 @@ $(eval $(call layout_stages,$(TOP_DIR),TOP_LAYOUT,cts_top,$(ENGINE_DIR)/6_final.
 .PHONY: engine-cts engine-route engine-final top-cts top-route top-final
 engine-cts: $(ENGINE_DIR)/5_1_cts.rpt $(ENGINE_DIR)/5_2_cts_repair.rpt
 engine-route: engine-cts $(ENGINE_DIR)/6_1_global_route.rpt $(ENGINE_DIR)/6_1_global_route.png $(ENGINE_DIR)/6_2_detail_route.rpt
-engine-final: engine-route $(ENGINE_DIR)/6_final.gds $(ENGINE_DIR)/6_final.png
+engine-final: engine-route $(ENGINE_DIR)/6_3_eco.rpt $(ENGINE_DIR)/6_final.gds $(ENGINE_DIR)/6_final.png
 top-cts: $(TOP_DIR)/5_1_cts.rpt $(TOP_DIR)/5_2_cts_repair.rpt
 top-route: top-cts $(TOP_DIR)/6_1_global_route.rpt $(TOP_DIR)/6_1_global_route.png $(TOP_DIR)/6_2_detail_route.rpt
-top-final: top-route $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
+top-final: top-route $(TOP_DIR)/6_3_eco.rpt $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 
 # hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
 HANDOFF_DIR := build/handoff

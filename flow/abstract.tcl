@@ -6,7 +6,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # the view is taken from the routed block with its extracted wires and built clock tree
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics
+extract_parasitics -for_timing
 
 file mkdir $::env(OUT)
 set name $::env(DESIGN)_$::env(VIEW_CORNER)

@@ -46,6 +46,8 @@ set strap_m5_spacing 0.072
 set strap_m5_pitch 5.4
 set strap_m6_width 0.288
 set strap_m6_pitch 5.4
+set memory_strap_m5_pitch 1.8
+set memory_strap_m5_offset 0.9
 
 # routing
 set min_routing_layer M2
@@ -79,3 +81,6 @@ set lockup_clock_lead 25
 # hold read up to 17 ps worse on the detailed routes than on the placed estimate, so repair
 # keeps 5 ps in hand at each of its two steps
 set hold_margin 5
+
+# repair on the routed and extracted level, for the last misses
+set eco_hold_margin 3

@@ -64,3 +64,6 @@ set clock_delay_limit 20
 
 # repair behind the tree and on the global routes
 set hold_margin 5
+
+# repair on the routed and extracted level, for the last misses
+set eco_hold_margin 3

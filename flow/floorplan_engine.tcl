@@ -201,8 +201,13 @@ add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_sp
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# the memories draw their current through few vias, so they get M5 straps of their own at a
+# finer pitch, joined to their M4 pins and to the M6 straps above
 define_pdn_grid -name memories -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+  -pitch $memory_strap_m5_pitch -offset $memory_strap_m5_offset
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 check_supplies $block
 
