@@ -467,3 +467,15 @@ FORCE:
 
 clean-flow:
 	rm -rf $(ENGINE_DIR) $(TOP_DIR)
+
+# enable duty of every memory in the full-load run, for the memories' power in the IR analysis
+DUTY_DIR := build/checks/duty
+.PHONY: memory-duty
+memory-duty:
+	@mkdir -p $(DUTY_DIR)
+	printf '%s\n' $(TOP_RTL) $(wildcard rtl/macros/*.v) $$(cat tb/bench.f) tests/power/memory_duty.sv > $(DUTY_DIR)/files.f
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module cabac_tb -Mdir $(DUTY_DIR)/obj -o bench \
+	  -j $(THREADS) -f $(DUTY_DIR)/files.f > $(DUTY_DIR)/verilator.log 2>&1 || { tail -20 $(DUTY_DIR)/verilator.log; exit 1; }
+	$(DUTY_DIR)/obj/bench +test=workload +period_ns=1.25 > $(DUTY_DIR)/workload.log 2>&1 || { tail -5 $(DUTY_DIR)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(DUTY_DIR)/workload.log
+	$(PYTHON) scripts/memory_duty.py $(DUTY_DIR)/workload.log | tee $(DUTY_DIR)/duty.txt

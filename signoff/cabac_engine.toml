@@ -19,6 +19,13 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
 
+# the specification's SRAM power for the IR analysis, scaled by the highest enable duty of each
+# memory kind in the full-load run (make memory-duty); it is added to the macros' own Liberty power
+[power]
+macro_mw.fakeram_256x128 = 0.038
+macro_mw.fakeregfile_128x64 = 0.007
+macro_mw.fakeregfile_64x64 = 0.011
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cabac_engine.sdc"]
