@@ -479,3 +479,21 @@ memory-duty:
 	$(DUTY_DIR)/obj/bench +test=workload +period_ns=1.25 > $(DUTY_DIR)/workload.log 2>&1 || { tail -5 $(DUTY_DIR)/workload.log; exit 1; }
 	grep -q '^BENCH PASS' $(DUTY_DIR)/workload.log
 	$(PYTHON) scripts/memory_duty.py $(DUTY_DIR)/workload.log | tee $(DUTY_DIR)/duty.txt
+
+# own checks beside the sign-off command
+include scripts/timing.mk
+
+# the whole sign-off: both levels rebuilt to GDS and their views, the command at each level, one
+# at a time, and the project's own checks; every step runs, and the target fails if any did
+SIGNOFF_RUN_CORES ?= 4
+OWN_CHECKS := check-floorplan check-floorplan-top scan-shift xcheck flat-timing clock-report
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) engine-final top-final handoff
+	status=0; \
+	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_RUN_CORES) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_RUN_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
