@@ -61,6 +61,7 @@ set clock_max_skew 40
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 10
 set clock_delay_limit 20
+set clock_delay_gap 1.62
 
 # repair behind the tree and on the global routes
 set hold_margin 5

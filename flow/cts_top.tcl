@@ -13,7 +13,8 @@ clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # the axil_clk tree is shorter than the clk tree, which waits for the engines' insertion delay.
 # Every crossing between the two is a single-cycle path, so buffers at the axil_clk port delay
-# its tree until the two trees' mean arrivals at the flops meet.
+# its tree until the two trees' mean arrivals at the flops meet. They stand apart, since nets
+# between abutting cells get no wire to extract.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set db [ord::get_db]
@@ -29,7 +30,7 @@ while {[mean_clock_arrival clk] - [mean_clock_arrival axil_clk] > $clock_balance
     fail_flow "axil_clk is still [expr {[mean_clock_arrival clk] - [mean_clock_arrival axil_clk]}] ps ahead after $count buffers"
   }
   set buffer [odb::dbInst_create $block $delay_master axil_clk_delay_$count]
-  set net [odb::dbNet_create $block axil_clk_delay_$count]
+  set net [odb::dbNet_create $block axil_clk_delayed_$count]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
@@ -37,7 +38,7 @@ while {[mean_clock_arrival clk] - [mean_clock_arrival axil_clk] > $clock_balance
   }
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
-  $buffer setLocation $pin_x [expr {$pin_y - 2000}]
+  $buffer setLocation $pin_x [expr {$pin_y - round(($clock_delay_gap * ($count + 1)) * [$block getDbUnitsPerMicron])}]
   $buffer setPlacementStatus PLACED
   incr count
   estimate_parasitics -placement
