@@ -61,7 +61,9 @@ named by their plusargs. A row whose cover is a layout run names the stage where
      - breaks function after a scan test
      - Every memory wrapper holds its enables low while ``scan_en`` or ``test_mode`` is high.
        Software loads the init tables after power-up and after any scan test.
-     - the scan shift simulation; every bench run loads the init tables
+     - the scan shift simulation of the placed netlists, which flushes every chain and checks that
+       no memory enable rises during shift (engine 8 chains, top 9 chains, run 3); every bench run
+       loads the init tables
    * - 7
      - ``irq`` launched from a ``clk`` register on an odd edge has 1.25 ns to the next ``axil_clk``
        edge, all of which the port budget takes, and fails by about 160 ps at SS.
@@ -73,7 +75,7 @@ named by their plusargs. A row whose cover is a layout run names the stage where
      - blocks the outline
      - The engine outline is derived together with ``NUM_ENGINES`` in the floorplan script. With six
        engines of the synthesized size it is 174.5 x 112.9 um, and the top is 558.1 x 279.2 um.
-     - the floorplan check of the outline ratio (1.999 at six engines)
+     - the floorplan check of the outline ratio (1.999 at six engines, runs 2 and 3)
    * - 9
      - The ``clk_en`` flip-flop on the free-running clock sees the clock about 180 ps before the
        engine's other port registers, outside the 5% window that sign-off allows on ASAP7.
@@ -87,7 +89,9 @@ named by their plusargs. A row whose cover is a layout run names the stage where
      - costs routing margin
      - One shared 32-bit descriptor bus with a valid and a ready per engine, a spine of about 42 um
        and channels of 12 um.
-     - the top's global-route congestion map at the spine centre
+     - the top's global route (run 3): no overflow, 13.3% usage, the tightest cell on the spine at
+       117% of what detailed routing can fill and 0.8% of the die above 100%; detailed routing left no
+       violation
    * - 11
      - Engines 0 and 1 both send to pipe 0. A beat of engine 0 enters the merge chain, then the pipe
        holds off engine 0 and waits for engine 1, whose beats stay behind engine 0's beat in the last

@@ -448,11 +448,17 @@ bumps only. The static-drop limit of 3% at 1.25 times full-load power is 2.4% at
 since static drop is linear in current. It is shared as 2.0% for the top grid, from the bumps to the
 engines' pins, and 0.4% inside the engine. SRAM power for IR uses estimates of 2.0 mW per 256x128,
 1.2 mW per 128x64 and 0.9 mW per 64x64 at 800 MHz, scaled by each instance's enable duty in the
-full-load run.
+full-load run. The sign-off configuration takes one figure per memory type, so the highest duty of
+each type is used. In ``+test=workload`` these are 1.9% for the 256x128 memories, 0.6% for the
+context banks and 1.3% for the prefetch window (``make memory-duty``), which add 0.038, 0.007 and
+0.011 mW to each instance. The memories draw their current through few vias of their M4 pins, so
+each has M5 straps of its own at a 1.8 um pitch, joined to the M6 straps above.
 
 The top's clock tree drives the spine registers and the engine clock pins, and is balanced against the
-engines' insertion delay from their timing views. The ``axil_clk`` tree is balanced to the same
-latency as the ``clk`` tree.
+engines' insertion delay from their timing views, so that the engines' pins are reached about 350 ps
+before the top's own flops. The ``axil_clk`` tree has no such sinks and comes out about 250 ps
+shorter, so buffers are added at the ``axil_clk`` port, one at a time, until the mean arrivals of the
+two trees' flops are within 10 ps.
 
 Scan
 ----
