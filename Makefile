@@ -482,11 +482,12 @@ memory-duty:
 
 # own checks beside the sign-off command
 include scripts/timing.mk
+include scripts/power.mk
 
 # the whole sign-off: both levels rebuilt to GDS and their views, the command at each level, one
 # at a time, and the project's own checks; every step runs, and the target fails if any did
 SIGNOFF_RUN_CORES ?= 4
-OWN_CHECKS := check-floorplan check-floorplan-top scan-shift xcheck flat-timing clock-report
+OWN_CHECKS := check-floorplan check-floorplan-top scan-shift xcheck flat-timing clock-report cell-mix ir-restate power-share
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) engine-final top-final handoff
