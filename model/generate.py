@@ -361,6 +361,14 @@ def build_errors(seed):
     # truncated slice with nothing behind it on its engine
     qp = 31
     truncated(case.descriptor(4, 1, SLICE_B, qp, stream=22), hevc_source(qp, SLICE_B, target_bins=1200))
+
+    # dependent segment after an H.264 slice of its own stream that ended with an error
+    if H264Chooser is not None:
+        case.emit(case.descriptor(0, 3, SLICE_P, 30, stream=23), insert_emulation_prevention(garbage),
+                  code=ERR_UNSUPPORTED)
+        filler = bytes(rng.randrange(256) for _ in range(60))
+        case.emit(case.descriptor(0, 1, SLICE_P, 30, stream=23, first_unit=3, dependent=1),
+                  insert_emulation_prevention(filler), code=ERR_DEPENDENT_ORDER)
     return case
 
 
@@ -449,6 +457,32 @@ def build_tiles_pcm(seed):
             desc = case.descriptor(engine % 8, 3, slice_type, qp, stream=engine, first_unit=rng.randrange(10))
             case.good(desc, h264_source(case, rng.randrange(1 << 30), target_bins=1500, pcm_rate=0.15))
             engine += 1
+
+    # the slice inside the third tile once more, on engine 0
+    desc = case.descriptor(0, 1, SLICE_P, 32, stream=engine, first_unit=37)
+    profile = Profile.for_qp(32, inter=True, pcm=0.1)
+    case.good(desc, RandomSource(rng.randrange(1 << 30), profile, segment_ctbs=3))
+
+    # a slice from the second tile row into the next tile column
+    desc = case.descriptor(2, 0, SLICE_B, 34, stream=engine + 1, first_unit=16)
+    profile = Profile.for_qp(34, inter=True, pcm=0.1)
+    case.good(desc, RandomSource(rng.randrange(1 << 30), profile, segment_ctbs=16))
+    return case
+
+
+def build_tiles_rows(seed):
+    case = CaseSet('tiles_rows', seed)
+    case.psets[0] = hevc_pset(64, 96, ctb=4, tiles=1, tile_columns_minus1=1, tile_rows_minus1=2,
+                              column_bounds=[2, 0, 0, 0, 0, 0, 0], row_bounds=[2, 4, 0, 0, 0, 0, 0])
+    rng = case.rng
+
+    # whole pictures of three tile rows, one on each engine
+    for engine in range(8):
+        slice_type = (SLICE_I, SLICE_P, SLICE_B)[engine % 3]
+        qp = rng.randint(30, 38)
+        desc = case.descriptor(engine, 0, slice_type, qp, stream=engine, first_unit=0)
+        profile = Profile.for_qp(qp, inter=slice_type != SLICE_I)
+        case.good(desc, RandomSource(rng.randrange(1 << 30), profile, segment_ctbs=24))
     return case
 
 
@@ -460,6 +494,7 @@ BUILDERS = (
     ('errors', build_errors),
     ('wavefront', build_wavefront),
     ('tiles_pcm', build_tiles_pcm),
+    ('tiles_rows', build_tiles_rows),
 )
 
 

@@ -184,6 +184,7 @@ module cabac_tb;
   int dma_mode;
   bit dma_random;
   bit dma_before_push;
+  bit dma_held [8];
   int wake_engine;
   longint wake_accept_cycle;
   int dma_idle_percent;
@@ -213,6 +214,8 @@ module cabac_tb;
   int axil_writes_open;
   int axil_reads_open;
   bit last_accept_in_clk_reset;
+  bit rdata_armed;
+  logic [31:0] rdata_held;
   bit last_accept_in_axil_reset;
 
   // interrupts
@@ -618,7 +621,7 @@ module cabac_tb;
     if (!(dma_random && chance(10))) begin
       for (int step = 0; step < num_engines; step++) begin
         engine = (start + step) % num_engines;
-        if (dma_head[engine] < dma_tail[engine] && bs_in_ready[engine] === 1'b1) begin
+        if (dma_head[engine] < dma_tail[engine] && !dma_held[engine] && bs_in_ready[engine] === 1'b1) begin
           chosen = engine;
           break;
         end
@@ -627,7 +630,7 @@ module cabac_tb;
     if (chosen < 0) begin
       for (int step = 0; step < num_engines; step++) begin
         engine = (start + step) % num_engines;
-        if (dma_head[engine] < dma_tail[engine]) begin
+        if (dma_head[engine] < dma_tail[engine] && !dma_held[engine]) begin
           chosen = engine;
           break;
         end
@@ -685,6 +688,7 @@ module cabac_tb;
     axil_cycle <= axil_cycle + 1;
     if (axil_rst_n === 1'b0) begin
       axil_low_count++;
+      rdata_armed = 1'b0;
     end else begin
       if (axil_reset_window) begin
         axil_release_cycle = axil_cycle;
@@ -711,6 +715,14 @@ module cabac_tb;
       end
       if (s_axil_arvalid && s_axil_arready) begin
         axil_reads_open++;
+      end
+
+      // read data changes only with a read response
+      if (s_axil_rvalid === 1'b1) begin
+        rdata_held = s_axil_rdata;
+        rdata_armed = 1'b1;
+      end else if (rdata_armed && s_axil_rdata !== rdata_held) begin
+        fail($sformatf("s_axil_rdata changed from %h to %h without a read response", rdata_held, s_axil_rdata));
       end
       if (s_axil_bvalid && s_axil_bready) begin
         if (axil_writes_open == 0) begin
@@ -1736,6 +1748,135 @@ module cabac_tb;
     expect_bad_tag = bad_tag_tested;
   endtask
 
+  // every engine starts a slice while its bitstream is held back
+  task automatic run_late_input();
+    int replay [$];
+    int first_job;
+    int job;
+    for (int slice = 0; slice < set_slices; slice++) begin
+      if (slice_replayable(slice)) begin
+        replay.push_back(slice);
+      end
+    end
+    if (replay.size() == 0) begin
+      fail("no slice to replay with its bitstream held back");
+    end
+    first_job = job_total;
+    for (int engine = 0; engine < num_engines; engine++) begin
+      job = add_job(replay[engine % replay.size()], engine, engine % 4);
+      dma_held[engine] = 1'b1;
+    end
+    push_jobs(first_job, job_total);
+    wait_clk(600);
+    if (jobs_done != first_job) begin
+      fail("a slice ended while its bitstream was held back");
+    end
+    for (int engine = 0; engine < num_engines; engine++) begin
+      dma_held[engine] = 1'b0;
+    end
+    wait_for_jobs(work_limit);
+  endtask
+
+  // each engine holds a slice of each parameter set in turn, its pipes held, while STATUS is read
+  task automatic check_sets_in_use();
+    int by_set [4];
+    logic [31:0] desc0;
+    logic [31:0] data;
+    logic [3:0] expected;
+    int first_job;
+    int job;
+    int set;
+    int polls;
+    for (int index = 0; index < 4; index++) begin
+      by_set[index] = -1;
+    end
+    for (int slice = 0; slice < set_slices; slice++) begin
+      desc0 = slice_field(slice, F_DESC0);
+      set = desc0[6:5];
+      if (slice_replayable(slice) && (by_set[set] < 0 || slice_bins(slice) < slice_bins(by_set[set]))) begin
+        by_set[set] = slice;
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (by_set[index] < 0) begin
+        fail($sformatf("no slice of parameter set %0d to replay", index));
+      end
+    end
+
+    for (int group = 0; group < num_engines; group += 4) begin
+      for (int turn = 0; turn < 4; turn++) begin
+        expected = 4'h0;
+        first_job = job_total;
+        set_all_ready(READY_HOLD, 0);
+        for (int engine = group; engine < group + 4 && engine < num_engines; engine++) begin
+          set = (engine + turn) % 4;
+          job = add_job(by_set[set], engine, engine % 4);
+          expected[set] = 1'b1;
+        end
+        push_jobs(first_job, job_total);
+        polls = 0;
+        forever begin
+          read_ok(REG_STATUS, data);
+          if (data[13:8] == 6'h0) begin
+            break;
+          end
+          polls++;
+          if (polls > 200) begin
+            fail($sformatf("STATUS %h: slices stay queued with their engines idle", data));
+          end
+        end
+        idle_axil(8);
+        read_ok(REG_STATUS, data);
+        if (data[23:20] !== expected) begin
+          fail($sformatf("STATUS %h with engines %0d and up holding slices of sets %b", data, group, expected));
+        end
+        set_all_ready(READY_BURST, 8);
+        wait_for_jobs(work_limit);
+      end
+    end
+  endtask
+
+  // slices of another set once this set's slices have ended
+  task automatic run_second_set(input string name);
+    int first_job;
+    load_set(name);
+    watchdog_cycles = cycle + watchdog_cycles;
+    load_psets();
+    first_job = job_total;
+    add_set_jobs();
+    push_jobs(first_job, job_total);
+    wait_for_jobs(work_limit);
+  endtask
+
+  // ENG_BINS of every engine past the carry into its upper half
+  task automatic run_bins_carry();
+    int big;
+    int first_job;
+    int job;
+    big = -1;
+    for (int slice = 0; slice < set_slices; slice++) begin
+      if (slice_replayable(slice) && (big < 0 || slice_bins(slice) > slice_bins(big))) begin
+        big = slice;
+      end
+    end
+    if (big < 0) begin
+      fail("no slice to replay for the counter carry");
+    end
+    forever begin
+      first_job = job_total;
+      for (int engine = 0; engine < num_engines; engine++) begin
+        if (expect_bins[engine] < 32'd70000) begin
+          job = add_job(big, engine, engine % 4);
+        end
+      end
+      if (job_total == first_job) begin
+        break;
+      end
+      push_jobs(first_job, job_total);
+      wait_for_jobs(work_limit);
+    end
+  endtask
+
   task automatic run_backpressure();
     int replay [$];
     int big;
@@ -1836,6 +1977,7 @@ module cabac_tb;
     end
     ready_mode[0] = READY_ALWAYS;
     wait_for_jobs(work_limit);
+    run_late_input();
   endtask
 
   task automatic same_cycle_write_read(input logic [11:0] address, input logic [31:0] value,
@@ -1954,6 +2096,7 @@ module cabac_tb;
     push_jobs(first_copy + 2, job_total);
     wait_for_jobs(work_limit);
     wait_init_idle();
+    check_sets_in_use();
   endtask
 
   // main sequence
@@ -1986,6 +2129,10 @@ module cabac_tb;
     write_strobe = 4'hF;
     push_strobe = 4'hF;
     dma_before_push = 1'b0;
+    for (int engine = 0; engine < 8; engine++) begin
+      dma_held[engine] = 1'b0;
+    end
+    rdata_armed = 1'b0;
     wake_engine = -1;
     wake_accept_cycle = -1;
     expect_overflow = 1'b0;
@@ -2066,7 +2213,11 @@ module cabac_tb;
       "errors": run_errors();
       "backpressure": run_backpressure();
       "wavefront": run_plain();
-      "tiles_pcm": run_plain();
+      "tiles_pcm": begin
+        run_plain();
+        run_bins_carry();
+        run_second_set("tiles_rows");
+      end
       "basic": begin
         set_all_ready(READY_RANDOM, 70);
         run_plain();
