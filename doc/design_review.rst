@@ -89,8 +89,8 @@ named by their plusargs. A row whose cover is a layout run names the stage where
      - costs routing margin
      - One shared 32-bit descriptor bus with a valid and a ready per engine, a spine of about 42 um
        and channels of 12 um.
-     - the top's global route (run 3): no overflow, 13.3% usage, the tightest cell on the spine at
-       117% of what detailed routing can fill and 0.8% of the die above 100%; detailed routing left no
+     - the top's global route (run 3): no overflow, 13.4% usage, the tightest cell on the spine at
+       118% of what detailed routing can fill and 0.9% of the die above 100%; detailed routing left no
        violation
    * - 11
      - Engines 0 and 1 both send to pipe 0. A beat of engine 0 enters the merge chain, then the pipe

@@ -59,3 +59,23 @@ routing. The record named in the last column gives the paths, the diagnosis and 
      - not run
      - 7,887
      - `six engines, engine routed <2026-12-20-engine-routed.rst>`_
+   * - 3
+     - ``cabac_engine``
+     - final, GDS, views
+     - +35.2
+     - 0
+     - +7.2
+     - none
+     - 0
+     - 7,318
+     - `both levels routed to GDS <2026-12-20-both-levels-routed.rst>`_
+   * - 3
+     - ``cabac_top``, 6 engines
+     - final, GDS, views
+     - +49.6
+     - 0
+     - +1.8
+     - none
+     - 0
+     - 8,265
+     - `both levels routed to GDS <2026-12-20-both-levels-routed.rst>`_
