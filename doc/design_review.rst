@@ -223,3 +223,11 @@ named by their plusargs. A row whose cover is a layout run names the stage where
      - unclear specification
      - The push answers SLVERR and is dropped.
      - ``+test=errors`` when ``NUM_ENGINES`` is 6
+   * - 30
+     - A dependent HEVC segment queued after a completed H.264 slice of the same stream on one engine
+       is decoded, because the engine compares only the stream number and the previous slice's
+       error. It then uses left-neighbour and above-row data that the H.264 slice left.
+     - breaks function on a software error
+     - Open. The engine must also require an HEVC predecessor, as the reference model does. The
+       change is a reason for an RTL change after the freeze, with a layout run of its own.
+     - not covered: the bench has no such case
