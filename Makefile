@@ -452,10 +452,18 @@ doc/images/top_placed.png: $(TOP_DIR)/4_place.odb $(ENGINE_DIR)/abstract/$(ENGIN
 .PHONY: ci ci-bench ci-flow
 ci: signoff-lock check-floorplan-bad
 	$(MAKE) -j2 ci-bench ci-flow
+	$(if $(filter 1,$(CI_MUTANTS)),$(MAKE) ci-mutants)
 
 ci-bench:
 	$(MAKE) bench-engine
 	$(MAKE) bench-top
+
+# mutants run after the rest, one level at a time, since the top's run needs about 27 GB
+CI_MUTANTS ?= 1
+.PHONY: ci-mutants
+ci-mutants:
+	signoff run signoff/$(ENGINE).toml --only mutants --out build/ci/$(ENGINE)_mutants -j 2
+	signoff run signoff/$(TOP).toml --only mutants --out build/ci/$(TOP)_mutants -j 2
 
 ci-flow:
 	$(MAKE) check-floorplan
