@@ -17,6 +17,17 @@ check_placement -verbose
 source flow/supplies.tcl
 check_supplies $block
 
+# a net inside the level that has a port's name but not its port, as the chain ends leave
+# behind, would be joined to the port in the netlist, so it is renamed
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename ${name}_inner
+    puts "renamed net $name to ${name}_inner"
+  }
+}
+
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
 
