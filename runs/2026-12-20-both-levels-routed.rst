@@ -84,3 +84,67 @@ build the worst functional path ran from ``bs_in_engine[0]`` to the inbound dist
 register, with five hold buffers on it. The hold buffers serve the inputs whose
 minimum delay is 0 against the tree's mean arrival, and the engines' inputs, whose flops are
 clocked after the top's.
+
+Flat timing and clock trees
+---------------------------
+
+Flat timing links the top's final netlist with the engine's final netlist for all six instances and
+reads each level's extracted wires. The engine's netlist and parasitics are those of its sign-off
+run, and the top's come from the flow (``6_final.v`` and the SPEF written with the top's views),
+since no sign-off run of the top had ended. All four runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Setup across an engine edge (ps)
+     - Hold across an engine edge (ps)
+   * - ``func``
+     - SS
+     - +45.3
+     - +12.4
+     - +88.9
+     - +64.0
+   * - ``func``
+     - FF
+     - +302.0
+     - +1.0
+     - +308.8
+     - +25.8
+   * - ``shift``
+     - SS
+     - +364.4
+     - +12.4
+     - +4483.3
+     - +64.0
+   * - ``shift``
+     - FF
+     - +501.3
+     - +1.0
+     - +4684.0
+     - +25.8
+
+The worst setup path lies inside the engines, from the HEVC CU state to the residual unit's state
+(+45.3 ps in four of the six copies, as in the engine alone). The worst hold path runs from
+``s_axil_wdata[12]`` to the AXI4-Lite slave's write-data register (+1.0 ps at FF). The first flat run
+found ``scan_out[1]`` driven twice in the top's netlist, by the port buffer and by a chain-end
+buffer whose net kept the port's name. The final stage now renames such a net.
+
+.. code-block:: text
+
+   level  corner clock    sinks         count      min     mean      max     skew   against the flops' mean
+   engine SS     clk      flops          8867    265.2    277.7    293.4     28.2
+   engine SS     clk      memories          5    238.8    275.0    291.8     53.0   -38.9 to +14.1
+   top    SS     clk      flops         11041    489.1    496.9    509.1     20.0
+   top    SS     clk      engine_pins       6    231.1    234.7    239.2      8.1   -265.7 to -257.7
+   top    SS     axil_clk flops           155    557.1    558.2    559.5      2.4
+   flat   SS     clk      engine_flops  53202    484.5    502.4    523.2     38.7   -12.4 to +26.3
+   flat   SS     clk      memories         30    458.1    499.7    521.6     63.5   -38.8 to +24.7
+
+The engines' flops land within -12 to +26 ps of the top's flops. The ``axil_clk`` flops are 61 ps
+later than the ``clk`` flops after routing, where the tree step had left them within 10 ps on its
+placement estimate. Every crossing between the two trees still meets timing, but the balance is
+looser than intended.
