@@ -103,9 +103,10 @@ net shared a name; both were fixed in the flow, and parasitics then passed on th
    pass hold/func/FF: 0.010427 ns (at least 0), u_regs.pending_data_q[74]$_DFFE_PP_/QN to u_regs.irq_enable_q[10]$_SDFFE_PP0P_/SI
    pass setup/shift/SS: 0.34564 ns (at least 0), rst_n to u_clk_reset/stage1_q$_DFF_P_/D
 
-A group run on the rebuilt top passed antenna (the kit has no antenna rules) and crossings. Its
+A group run on the rebuilt top passed antenna (the kit has no antenna rules), crossings,
+equivalence and LVS. Its
 structure check found the ten AXI4-Lite inputs that nothing reads (address bits 1 and 0 and the
 protection bits) not listed, and a listed lockup latch that the top does not have; the
 configuration now lists the inputs with their reason and allows no latch at the top. Not run on
-the final top when this record was written: DRC, rtl, gatesim and mutants; routing, power, IR, LVS
-and equivalence were running.
+the final top when this record was written: DRC, rtl, gatesim and mutants; routing, power and IR
+were running.
