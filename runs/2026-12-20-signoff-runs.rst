@@ -104,8 +104,9 @@ net shared a name; both were fixed in the flow, and parasitics then passed on th
    pass setup/shift/SS: 0.34564 ns (at least 0), rst_n to u_clk_reset/stage1_q$_DFF_P_/D
 
 A group run on the rebuilt top passed antenna (the kit has no antenna rules), crossings,
-equivalence, LVS, routing and power (8.311 mW at TT on the full load). Its
+equivalence, LVS, routing, power (8.311 mW at TT on the full load) and IR (0.336% on VDD and
+0.360% on VSS, at most 2%). Its
 structure check found the ten AXI4-Lite inputs that nothing reads (address bits 1 and 0 and the
 protection bits) not listed, and a listed lockup latch that the top does not have; the
 configuration now lists the inputs with their reason and allows no latch at the top. Not run on
-the final top when this record was written: DRC, rtl, gatesim and mutants; IR was running.
+the final top when this record was written: DRC, rtl, gatesim and mutants.
