@@ -57,11 +57,15 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 
-# the axil_clk tree is delayed at its root, a buffer at a time, to the clk tree's mean arrival
+# the axil_clk tree is delayed at its root, a buffer at a time, to the clk tree's mean arrival,
+# and buffers are taken out again on the extracted routes
+set clock_port_name clk
+set clock_delay_port axil_clk
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 10
 set clock_delay_limit 20
 set clock_delay_gap 1.62
+set clock_balance_limit 15
 
 # repair behind the tree and on the global routes
 set hold_margin 5
