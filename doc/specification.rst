@@ -458,7 +458,10 @@ The top's clock tree drives the spine registers and the engine clock pins, and i
 engines' insertion delay from their timing views, so that the engines' pins are reached about 350 ps
 before the top's own flops. The ``axil_clk`` tree has no such sinks and comes out about 250 ps
 shorter, so buffers are added at the ``axil_clk`` port, one at a time, until the mean arrivals of the
-two trees' flops are within 10 ps.
+two trees' flops are within 10 ps. These arrivals rest on estimated wires, and the routed ``clk``
+tree comes out about 60 ps faster than estimated, so the repair stage measures both means again on the
+extracted routes and takes out the delay buffers nearest the port that bring them closest. The stage
+fails if the two means end more than 15 ps apart.
 
 Scan
 ----

@@ -108,6 +108,7 @@ foreach line [split $annotation \n] {
     set partial_count $count
   } elseif {[string trim $line] ne ""} {
     set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} { set pin [get_ports -quiet [string trim $line]] }
     if {$pin eq ""} { fail "parasitics: no pin [string trim $line] of the annotation report" }
     if {$section eq "partial"} {
       lappend partial [get_full_name $pin]

@@ -33,6 +33,7 @@ flat-timing:
 	status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  run=$(FLAT_DIR)/$${mode}_$$corner; \
+	  rm -f $$run.rpt; \
 	  $(call flat_timing_run,$$mode,$$corner,$$run.rpt) > $$run.log 2>&1 || status=1; \
 	  grep -E '^FLAT TIMING (PASS|FAIL)' $$run.log | tail -1 | sed "s|^|$$mode $$corner: |" || tail -5 $$run.log; \
 	done; done; \
