@@ -79,3 +79,13 @@ routing. The record named in the last column gives the paths, the diagnosis and 
      - 0
      - 8,265
      - `both levels routed to GDS <2026-12-20-both-levels-routed.rst>`_
+   * - 4
+     - ``cabac_top``, 6 engines
+     - final, GDS, views
+     - +49.6
+     - 0
+     - +11.0
+     - none
+     - 0
+     - 8,286
+     - `axil_clk tree rebalanced on the routes <2026-12-20-top-clock-rebalance.rst>`_
