@@ -137,6 +137,23 @@ def h264_source(case, seed, **settings):
     return H264Chooser(seed=seed, **settings)
 
 
+if H264Chooser is not None:
+    class ChromaChooser(H264Chooser):
+        # chroma AC blocks in most macroblocks, few luma coefficients
+        def coded_block_pattern(self, data):
+            luma = sum(1 << b8 for b8 in range(4) if self.random.random() < 0.2)
+            chroma = 2 if self.random.random() < 0.85 else self.random.choice((0, 1))
+            return luma | (chroma << 4)
+
+        def levels(self, data, cat, count, force):
+            saved = self.density
+            self.density = 0.5 if cat == 4 else 0.03
+            try:
+                return super().levels(data, cat, count, force)
+            finally:
+                self.density = saved
+
+
 def ranged_slice(case, make_desc, make_source, low=SLICE_BINS_LOW, high=SLICE_BINS_HIGH, tries=40):
     # a slice ends at a unit boundary, so a slice that overshoots is drawn again with another seed
     for attempt in range(tries):
@@ -486,6 +503,54 @@ def build_tiles_rows(seed):
     return case
 
 
+def build_corners(seed):
+    case = CaseSet('corners', seed)
+    case.psets[0] = h264_pset(176, 144, transform_8x8=1)
+    case.psets[1] = hevc_pset(256, 128, ctb=6, max_depth_inter=0, max_depth_intra=0)
+    case.psets[2] = hevc_pset(256, 128, ctb=5, max_depth_inter=3, max_depth_intra=3)
+    case.psets[3] = hevc_pset(64, 144, ctb=4, tiles=1, tile_columns_minus1=1, tile_rows_minus1=7,
+                              column_bounds=[2, 0, 0, 0, 0, 0, 0], row_bounds=[1, 2, 3, 4, 5, 6, 7])
+    rng = case.rng
+    sparse = dict(density=0.02, level_mean=0.3, cbf_luma=0.4, cbf_chroma=0.5, skip=0.05, root_cbf=0.8)
+    for engine in range(8):
+        inter = engine % 2 == 1
+        slice_type = (SLICE_P, SLICE_B)[engine // 2 % 2] if inter else SLICE_I
+
+        # H.264 macroblocks with coded chroma AC blocks side by side
+        if H264Chooser is not None:
+            qp = rng.randint(14, 20)
+            desc = case.descriptor(engine, 0, slice_type, qp, stream=4 * engine,
+                                   first_unit=rng.randrange(20))
+            case.good(desc, ChromaChooser(seed=rng.randrange(1 << 30), target_bins=1200, level_scale=0.5,
+                                          skip_rate=0.1, intra_rate=0.5))
+
+        # transform trees inferred at depth 0. with a single merge candidate a merge CU goes from its
+        # merge_flag straight to the transform tree, with two from either bin of merge_idx.
+        for merge_candidates in ((1, 2) if inter else (5,)):
+            qp = rng.randint(26, 32)
+            desc = case.descriptor(engine, 1, slice_type, qp, stream=4 * engine + 1,
+                                   first_unit=rng.randrange(8), max_merge_cand=merge_candidates)
+            profile = Profile.for_qp(qp, inter=inter, split_cu=0.7, merge=0.7, **sparse)
+            case.good(desc, RandomSource(rng.randrange(1 << 30), profile, target_bins=1000))
+
+        # transform trees four levels deep, intra and inter
+        for deep_type in (SLICE_I, slice_type if inter else SLICE_P):
+            qp = rng.randint(26, 32)
+            desc = case.descriptor(engine, 2, deep_type, qp, stream=4 * engine + 2,
+                                   first_unit=rng.randrange(8))
+            profile = Profile.for_qp(qp, inter=deep_type != SLICE_I, split_cu=0.2, split_transform=0.7,
+                                     **sparse)
+            case.good(desc, RandomSource(rng.randrange(1 << 30), profile, target_bins=1500))
+
+        # eight tile rows, the whole picture or from CTB row 4 on
+        qp = rng.randint(30, 36)
+        first = 0 if engine % 2 == 0 else 16 + 2 * rng.randrange(2)
+        desc = case.descriptor(engine, 3, slice_type, qp, stream=4 * engine + 3, first_unit=first)
+        profile = Profile.for_qp(qp, inter=inter, **sparse)
+        case.good(desc, RandomSource(rng.randrange(1 << 30), profile, segment_ctbs=36 - first))
+    return case
+
+
 BUILDERS = (
     ('basic', build_basic),
     ('workload', build_workload),
@@ -495,6 +560,7 @@ BUILDERS = (
     ('wavefront', build_wavefront),
     ('tiles_pcm', build_tiles_pcm),
     ('tiles_rows', build_tiles_rows),
+    ('corners', build_corners),
 )
 
 

@@ -185,6 +185,8 @@ module cabac_tb;
   bit dma_random;
   bit dma_before_push;
   bit dma_held [8];
+  int dma_gap;
+  longint last_job_beat [8];
   int wake_engine;
   longint wake_accept_cycle;
   int dma_idle_percent;
@@ -394,6 +396,7 @@ module cabac_tb;
           fail($sformatf("first beat of job %0d moved before its descriptor was pushed", job));
         end
         beats_taken[engine]++;
+        last_job_beat[engine] = cycle;
         dma_position[engine]++;
         if (dma_position[engine] == int'(slice_field(job_slice[job], F_BEAT_COUNT))) begin
           dma_head[engine]++;
@@ -576,6 +579,10 @@ module cabac_tb;
     end
   endfunction
 
+  function automatic bit dma_waits(input int engine);
+    return dma_held[engine] || (dma_gap > 0 && cycle - last_job_beat[engine] < dma_gap);
+  endfunction
+
   function automatic void choose_beat();
     int chosen;
     int start;
@@ -621,7 +628,7 @@ module cabac_tb;
     if (!(dma_random && chance(10))) begin
       for (int step = 0; step < num_engines; step++) begin
         engine = (start + step) % num_engines;
-        if (dma_head[engine] < dma_tail[engine] && !dma_held[engine] && bs_in_ready[engine] === 1'b1) begin
+        if (dma_head[engine] < dma_tail[engine] && !dma_waits(engine) && bs_in_ready[engine] === 1'b1) begin
           chosen = engine;
           break;
         end
@@ -630,7 +637,7 @@ module cabac_tb;
     if (chosen < 0) begin
       for (int step = 0; step < num_engines; step++) begin
         engine = (start + step) % num_engines;
-        if (dma_head[engine] < dma_tail[engine] && !dma_held[engine]) begin
+        if (dma_head[engine] < dma_tail[engine] && !dma_waits(engine)) begin
           chosen = engine;
           break;
         end
@@ -1777,6 +1784,36 @@ module cabac_tb;
     wait_for_jobs(work_limit);
   endtask
 
+  // every engine decodes an H.264 slice with its beats far apart, so that decoding waits for input
+  // inside the slice
+  task automatic run_slow_input();
+    int first_job;
+    int job;
+    int count;
+    int slice;
+    logic [31:0] desc0;
+    first_job = job_total;
+    count = 0;
+    for (int engine = 0; engine < num_engines; engine++) begin
+      for (int step = 0; step < set_slices; step++) begin
+        slice = (engine + step) % set_slices;
+        desc0 = slice_field(slice, F_DESC0);
+        if (slice_replayable(slice) && pset_mem[8 * desc0[6:5]][0] == 1'b0) begin
+          job = add_job(slice, engine, engine % 4);
+          count++;
+          break;
+        end
+      end
+    end
+    if (count != num_engines) begin
+      fail("no H.264 slice to replay with its beats far apart");
+    end
+    dma_gap = 200;
+    push_jobs(first_job, job_total);
+    wait_for_jobs(work_limit);
+    dma_gap = 0;
+  endtask
+
   // each engine holds a slice of each parameter set in turn, its pipes held, while STATUS is read
   task automatic check_sets_in_use();
     int by_set [4];
@@ -1978,6 +2015,7 @@ module cabac_tb;
     ready_mode[0] = READY_ALWAYS;
     wait_for_jobs(work_limit);
     run_late_input();
+    run_slow_input();
   endtask
 
   task automatic same_cycle_write_read(input logic [11:0] address, input logic [31:0] value,
@@ -2131,7 +2169,9 @@ module cabac_tb;
     dma_before_push = 1'b0;
     for (int engine = 0; engine < 8; engine++) begin
       dma_held[engine] = 1'b0;
+      last_job_beat[engine] = -1000;
     end
+    dma_gap = 0;
     rdata_armed = 1'b0;
     wake_engine = -1;
     wake_accept_cycle = -1;
@@ -2222,6 +2262,7 @@ module cabac_tb;
         set_all_ready(READY_RANDOM, 70);
         run_plain();
         run_wake();
+        run_second_set("corners");
       end
       "stress": run_stress();
       default: fail($sformatf("unknown test %s", test_name));
