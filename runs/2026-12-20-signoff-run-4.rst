@@ -52,6 +52,9 @@ Group runs
      - rtl
      - pass, 115 s
    * - top
+     - gatesim, on the synthesized and the final netlist
+     - pass: 24 of 24 items, 1,698 s at ``-j 3``
+   * - top
      - mutants, on the bench of commit ``dc8f38f``
      - 25 of 30 caught (26 needed), 16 of 20 in control logic (14 needed)
 
@@ -70,7 +73,11 @@ The bench of commit ``dc8f38f`` caught four of the survivors of the last measure
 left, three (the pipe end buffer's ready in reset, the queue's last slot, one SAO request bit) are
 argued equivalent from the RTL but not proved, and one (the table RAM wrapper's ``test_mode`` term)
 shows only in test mode, where every memory enable is held low and no decode result is defined.
-The inferred transform split of mutant 9 is not reached by engine 1's slices. The check's own
+Mutant 9 sits in one of the copies of the transform-tree start that synthesis inlines, and that copy
+passes its value on only when the state bit ``skip`` is 1 and 0 in the same cycle, so no stream
+reaches it. A SAT proof in Yosys of that chain of multiplexers, with every other signal free, shows
+that its output cannot differ, and the same proof fails as it should once the two ``skip`` selects
+are given inputs of their own. Mutant 90 of the control draw lies in the same dead copy. The check's own
 equivalence proof, which would have replaced proved survivors with new draws, was stopped by the
 kernel at 20 GB while other runs shared the machine.
 
@@ -98,6 +105,7 @@ cycle. The same run passes on the same top netlist in the four-state simulator i
    NOTE bring-up done at cycle 16100, 6 engines
    BENCH PASS
 
-So the harness, not the netlist, fails in Verilator. The cause inside the simulator was not found.
-The next step is the harness on the four-state simulator, whose activity dump then needs a reader
-of its own.
+The sign-off gatesim check, which builds the same netlist in Verilator with cell models of its own,
+passes every run as well. So the harness fails, not the netlist, most likely through the kit's
+clock-gate and latch models in Verilator, which the harness uses. The next step is the harness on
+the four-state simulator, whose activity dump then needs a reader of its own.
