@@ -2,8 +2,9 @@ Sign-off runs of run 4
 ======================
 
 The sign-off command was run on the engine of run 3, which did not change, and on the top of run 4.
-Every run started from a clean checkout of the commit under test beside the working tree, so that
-no file changed under a run. Another whole run of the engine was stopped by the kernel, so the
+Each run started from a clean checkout of the commit under test beside the working tree, or from
+the working tree when none of the files that it reads had changed, so that no input changed under a
+run. Another whole run of the engine was stopped by the kernel, so the
 checks ran in groups with ``--only`` again, each group on its own output folder.
 
 Whole run of the engine
@@ -34,7 +35,7 @@ Group runs
      - pass: 24 of 24 items, 3,143 s at ``-j 4``
    * - engine
      - power, ir
-     - pass: drop 0.201% on VDD and 0.168% on VSS (at most 0.4%)
+     - pass: 14.209 mW on the full load at TT, drop 0.201% on VDD and 0.168% on VSS (at most 0.4%)
    * - engine
      - rtl, alone at ``-j 1``
      - stopped: the proof ended after 35 minutes, and the command's own process then grew to 38 GB
