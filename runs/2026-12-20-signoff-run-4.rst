@@ -81,8 +81,9 @@ that its output cannot differ, and the same proof fails as it should once the tw
 are given inputs of their own. Mutant 90 of the control draw lies in the same dead copy. The check's own
 equivalence proof, which would have replaced proved survivors with new draws, was stopped by the
 kernel at 20 GB while other runs shared the machine, and again at 24 GB in a second run of the check
-alone at ``-j 2``, whose two proofs ran side by side. In a third run at ``-j 1`` the proof ended at a
-peak of 26.9 GB; the bench part of that run had not ended when this record was written.
+alone at ``-j 2``, whose two proofs ran side by side. In a third run at ``-j 1`` (61 minutes) its Yosys
+step peaked at 26.9 GB and took the whole 15-minute time-out, so again no survivor was tried, and
+the run again caught 25 of 30 and 16 of 20.
 
 The drops of both group runs, restated by ``make ir-restate`` at 1.25 times full load:
 
