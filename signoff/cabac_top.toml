@@ -1,6 +1,9 @@
 include = "signoff/cabac_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
+# the mutant check's proof reads the whole top with eight engines (about 1.1 million cells in
+# its model): each of its two model builds takes 15 to 17 minutes alone, at the default time-out
+patience = 3
 
 [files]
 synth = "build/cabac_top/1_synth/synth.v"
