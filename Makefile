@@ -458,12 +458,13 @@ ci-bench:
 	$(MAKE) bench-engine
 	$(MAKE) bench-top
 
-# mutants run after the rest, one level at a time, since the top's run needs about 27 GB
+# mutants run after the rest, one level at a time; the top's at one core, so that the two model
+# builds of its proof (about 27 GB each) run one after the other
 CI_MUTANTS ?= 1
 .PHONY: ci-mutants
 ci-mutants:
 	signoff run signoff/$(ENGINE).toml --only mutants --out build/ci/$(ENGINE)_mutants -j 2
-	signoff run signoff/$(TOP).toml --only mutants --out build/ci/$(TOP)_mutants -j 2
+	signoff run signoff/$(TOP).toml --only mutants --out build/ci/$(TOP)_mutants -j 1
 
 ci-flow:
 	$(MAKE) check-floorplan
@@ -478,13 +479,20 @@ clean-flow:
 
 # enable duty of every memory in the full-load run, for the memories' power in the IR analysis
 DUTY_DIR := build/checks/duty
-.PHONY: memory-duty
-memory-duty:
-	@mkdir -p $(DUTY_DIR)
-	printf '%s\n' $(TOP_RTL) $(wildcard rtl/macros/*.v) $$(cat tb/bench.f) tests/power/memory_duty.sv > $(DUTY_DIR)/files.f
+DUTY_SOURCES := $(TOP_RTL) $(wildcard rtl/macros/*.v) $(shell cat tb/bench.f) tests/power/memory_duty.sv
+
+$(DUTY_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(DUTY_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DUTY_DIR)/obj/bench: $(DUTY_DIR)/files.f $(DUTY_SOURCES)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module cabac_tb -Mdir $(DUTY_DIR)/obj -o bench \
-	  -j $(THREADS) -f $(DUTY_DIR)/files.f > $(DUTY_DIR)/verilator.log 2>&1 || { tail -20 $(DUTY_DIR)/verilator.log; exit 1; }
-	$(DUTY_DIR)/obj/bench +test=workload +period_ns=1.25 > $(DUTY_DIR)/workload.log 2>&1 || { tail -5 $(DUTY_DIR)/workload.log; exit 1; }
+	  -j $(THREADS) -f $< > $(DUTY_DIR)/verilator.log 2>&1 || { tail -20 $(DUTY_DIR)/verilator.log; exit 1; }
+
+.PHONY: memory-duty
+memory-duty: $(DUTY_DIR)/obj/bench
+	$< +test=workload +period_ns=1.25 > $(DUTY_DIR)/workload.log 2>&1 || { tail -5 $(DUTY_DIR)/workload.log; exit 1; }
 	grep -q '^BENCH PASS' $(DUTY_DIR)/workload.log
 	$(PYTHON) scripts/memory_duty.py $(DUTY_DIR)/workload.log | tee $(DUTY_DIR)/duty.txt
 
@@ -495,7 +503,8 @@ include scripts/power.mk
 # the whole sign-off: both levels rebuilt to GDS and their views, the command at each level, one
 # at a time, and the project's own checks; every step runs, and the target fails if any did
 SIGNOFF_RUN_CORES ?= 4
-OWN_CHECKS := check-floorplan check-floorplan-top scan-shift xcheck flat-timing clock-report cell-mix ir-restate power-share
+OWN_CHECKS := check-floorplan check-floorplan-top scan-shift xcheck flat-timing clock-report cell-mix ir-restate power-share \
+  idle-memories
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) engine-final top-final handoff

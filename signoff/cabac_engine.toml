@@ -1,5 +1,10 @@
-include = "signoff/cabac_engine.limits.toml"
+include = ["signoff/cabac_engine.limits.toml", "signoff/power/$power_run.toml"]
 design = "designs/cabac_engine.json"
+
+# the run that power is measured on: workload for sign-off; idle and two_busy for the power
+# shares (make power-share runs the power check once for each)
+[vars]
+power_run = "workload"
 
 [files]
 synth = "build/cabac_engine/1_synth/synth.v"

@@ -1,9 +1,14 @@
-include = "signoff/cabac_top.limits.toml"
+include = ["signoff/cabac_top.limits.toml", "signoff/power/$power_run.toml"]
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
-# the mutant check's proof reads the whole top with eight engines (about 1.1 million cells in
+# the mutant check's proof reads the whole top with its six engines (about 1.1 million cells in
 # its model): each of its two model builds takes 15 to 17 minutes alone, at the default time-out
 patience = 3
+
+# the run that power is measured on: workload for sign-off; idle and two_busy for the power
+# shares (make power-share runs the power check once for each)
+[vars]
+power_run = "workload"
 
 [files]
 synth = "build/cabac_top/1_synth/synth.v"

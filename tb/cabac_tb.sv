@@ -2242,6 +2242,8 @@ module cabac_tb;
     endcase
     load_set(set_name);
     bring_up();
+    // the run proper, after the init tables are loaded, is the window that power is measured over
+    $display("FIGURE window_start_ns %0.3f", $realtime);
 
     case (test_name)
       "workload": run_plain();
@@ -2267,6 +2269,7 @@ module cabac_tb;
       "stress": run_stress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("FIGURE window_end_ns %0.3f", $realtime);
     check_end_state();
 
     $display("BENCH PASS");

@@ -15,13 +15,19 @@ module memory_duty #(
   input wire active
 );
   longint unsigned active_cycles;
+  // time of the last edge with the enable high, -1 for none
+  realtime last_active_ns = -1.0;
 
   always @(posedge clk) begin
-    if (active) active_cycles <= active_cycles + 1;
+    if (active) begin
+      active_cycles <= active_cycles + 1;
+      last_active_ns <= $realtime;
+    end
   end
 
   final begin
     $display("DUTY %s %m %0d %0d", KIND, active_cycles, memory_duty_pkg::core_cycles);
+    $display("LAST_ACCESS %s %m %0.3f", KIND, last_active_ns);
   end
 endmodule
 
