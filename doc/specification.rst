@@ -349,6 +349,18 @@ gated edge. That flip-flop sees the clock about 200 ps before the engine's other
 sit behind the gate and the tree, so it is listed as a timing offset and the engine's ``clk_en``
 budget is derived from its early arrival.
 
+Clock gates of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns register enables into leaf clock gates, but not the enables of registers with a
+synchronous reset, whose clocks therefore run in every cycle. Two groups of these are gated by hand,
+each gate behind the ``clock_gate`` wrapper and opened by ``test_mode`` and in reset. The registers
+that software writes in ``cabac_regs`` (parameter sets, descriptor staging, init-table staging,
+interrupt enables and the control enable) share one gate that opens only in a cycle that executes a
+register write. Each event counter (bins, slices and errors of each engine, and the bad-tag count)
+has a gate of its own that opens only on a step. The one-cycle pulses of the register file (push
+and restart) stay on the free-running clock.
+
 Workloads
 ---------
 
@@ -372,6 +384,15 @@ Both workloads were fixed before the RTL was written and are not tuned afterward
 
 ``+test=two_busy`` runs workload slices on engines 0 and 1 only, and ``+test=idle`` loads the init
 tables and queues nothing.
+
+Power is measured over each run's run proper: the bench prints ``FIGURE window_start_ns`` once the
+init tables are loaded and ``FIGURE window_end_ns`` when the run's traffic has ended, and the power
+check takes its activity between the two. The engine's power is that of engine 0 in the top's
+bench, and every copy is counted as that one: at full load all six decode, in ``+test=idle`` none,
+and in ``+test=two_busy`` engines 0 and 1 decode while the other four stand as in ``+test=idle``.
+The idle and two-busy shares are these sums of standard-cell power (total less the memories) over
+the full-load sum (``make power-share``). In the idle window no SRAM enable may rise at all
+(``make idle-memories``, from the RTL with a monitor on each memory's enables).
 
 Floorplan
 ---------

@@ -4,12 +4,10 @@ POWER_OUT ?= build/checks/power
 POWER_SHARE_RUNS := idle two_busy workload
 
 # Standard-cell power of each level on each run comes from the sign-off command's power check on
-# the final layout, one run a time (signoff/power/RUN.toml). The full-load reports of the whole
-# sign-off runs stand in for the workload runs where they exist; POWER_<LEVEL>_<RUN>_REPORT names
-# another report.
+# the final layout, one run a time (signoff/power/RUN.toml); POWER_<LEVEL>_<RUN>_REPORT names
+# another report of that check, such as the one of a whole sign-off run for the workload.
 define power_run
-POWER_$(1)_$(2)_REPORT ?= $$(if $$(filter workload,$(2)),$$(wildcard build/signoff/$(3)/report.json))
-POWER_$(1)_$(2)_REPORT := $$(or $$(POWER_$(1)_$(2)_REPORT),$(POWER_OUT)/$(3)_$(2)/report.json)
+POWER_$(1)_$(2)_REPORT ?= $(POWER_OUT)/$(3)_$(2)/report.json
 
 $(POWER_OUT)/$(3)_$(2)/report.json: build/$(3)/6_final.def build/$(3)/6_final.gds signoff/$(3).toml \
   signoff/power/$(2).toml tb/cabac_tb.sv

@@ -4,6 +4,7 @@ module cabac_regs #(
   input  logic        clk,
   input  logic        rst_n_ports,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        req_toggle,
   input  logic        req_write,
@@ -136,24 +137,46 @@ module cabac_regs #(
   assign push_refused = (cmd_addr_q == ADDR_DESC_PUSH) & (32'(desc_q[0][2:0]) >= NUM_ENGINES);
   assign pset_refused = pset_hit & sets_in_use[cmd_addr_q[4:3]];
 
+  // the registers that software writes change only on a write and in reset, so they sit behind
+  // one clock gate that opens only then; the one-cycle pulses stay on the free-running clock
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_hit | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk(write_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable_q <= 1'b0;
       restart_q <= 1'b0;
-      desc_q <= '0;
       push_q <= 1'b0;
-      init_addr_q <= '0;
-      init_data_q <= '0;
-      irq_enable_q <= '0;
     end else begin
       restart_q <= 1'b0;
       push_q <= 1'b0;
       if (write_hit) begin
-        if (cmd_addr_q == ADDR_CTRL) begin
-          if (cmd_wstrb_q[0]) begin
-            enable_q <= cmd_wdata_q[0];
-            restart_q <= cmd_wdata_q[1];
-          end
+        if ((cmd_addr_q == ADDR_CTRL) & cmd_wstrb_q[0]) begin
+          restart_q <= cmd_wdata_q[1];
+        end
+        if ((cmd_addr_q == ADDR_DESC_PUSH) & ~push_refused) begin
+          push_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      desc_q <= '0;
+      init_addr_q <= '0;
+      init_data_q <= '0;
+      irq_enable_q <= '0;
+    end else begin
+      if (write_hit) begin
+        if ((cmd_addr_q == ADDR_CTRL) & cmd_wstrb_q[0]) begin
+          enable_q <= cmd_wdata_q[0];
         end
         if (cmd_addr_q == ADDR_IRQ_ENABLE) begin
           irq_enable_q <= IRQ_BITS'(merge_write({13'b0, irq_enable_q}, cmd_wdata_q, strobe_mask));
@@ -162,9 +185,6 @@ module cabac_regs #(
           if (cmd_addr_q == ADDR_DESC0 + 10'(word)) begin
             desc_q[word] <= merge_write(desc_q[word], cmd_wdata_q, strobe_mask);
           end
-        end
-        if ((cmd_addr_q == ADDR_DESC_PUSH) & ~push_refused) begin
-          push_q <= 1'b1;
         end
         if (cmd_addr_q == ADDR_INIT_ADDR) begin
           init_addr_q <= 8'(merge_write({24'b0, init_addr_q}, cmd_wdata_q, strobe_mask));
@@ -179,7 +199,7 @@ module cabac_regs #(
   end
 
   // parameter sets
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       pset_q <= '0;
     end else if (write_hit & pset_hit & ~pset_refused) begin
@@ -243,6 +263,7 @@ module cabac_regs #(
   ) u_bad_tag_count (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .step(bad_tag),
     .value(bad_tag_count)
   );
@@ -260,6 +281,7 @@ module cabac_regs #(
     ) u_bins (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .step(engine_bins[engine]),
       .value(bins_count[engine])
     );
@@ -270,6 +292,7 @@ module cabac_regs #(
     ) u_slices (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .step(engine_done[engine]),
       .value(slice_count[engine])
     );
@@ -280,6 +303,7 @@ module cabac_regs #(
     ) u_errors (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .step(engine_error[engine]),
       .value(error_count[engine])
     );

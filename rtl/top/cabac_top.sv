@@ -194,6 +194,7 @@ module cabac_top #(
     .clk(clk),
     .rst_n_ports(clk_rst_n_ports),
     .rst_n(clk_rst_n),
+    .test_mode(test_mode),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),
