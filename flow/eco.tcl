@@ -38,10 +38,13 @@ if {[info exists clock_delay_port]} {
   set delayed_mean [mean_clock_arrival $clock_delay_port slow]
   puts [format "routed: mean arrivals %s %.1f ps, %s %.1f ps" $clock_port_name $main_mean $clock_delay_port $delayed_mean]
   set chain [delay_chain $block $clock_delay_port ${clock_delay_port}_delay_]
-  set start [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
+  # with buffers taken out, the port drives the first one left, whose output then comes as early
+  # as the first buffer's does now, so the gain is counted between outputs: the first stage,
+  # slowed by the port's drive, stays in every case
+  set start [get_property [get_pins [[lindex $chain 0] getName]/Y] arrival_max_rise]
   set best_error [expr {abs($delayed_mean - $main_mean)}]
   for {set count 1} {$count < [llength $chain]} {incr count} {
-    set shift [expr {[get_property [get_pins [[lindex $chain $count] getName]/A] arrival_max_rise] - $start}]
+    set shift [expr {[get_property [get_pins [[lindex $chain $count] getName]/Y] arrival_max_rise] - $start}]
     set error [expr {abs($delayed_mean - $shift - $main_mean)}]
     if {$error < $best_error} {
       set best_error $error
