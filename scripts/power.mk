@@ -50,7 +50,7 @@ cell-mix:
 	$(PYTHON) scripts/cell_mix.py --level engine --def $(CELL_MIX_ENGINE_DEF) --start $(CELL_MIX_ENGINE_START) \
 	  --lef $(KIT_LEF) || status=1; \
 	$(PYTHON) scripts/cell_mix.py --level top --def $(CELL_MIX_TOP_DEF) --engines $(NUM_ENGINES) \
-	  --lef $(KIT_LEF) $(POWER_ENGINE_VIEW_LEF) || status=1; \
+	  --lef $(KIT_LEF) $(ENGINE_DIR)/abstract/$(ENGINE).lef || status=1; \
 	exit $$status
 
 # each check must fail on its bad case for the reason named, and these targets pass only when it does
