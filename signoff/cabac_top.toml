@@ -77,6 +77,11 @@ stage = "layout"
 reason = "the top's flops are swapped in and stitched by location after placement, behind the engines' chains, and the axil_clk chain output is tied low in the RTL"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another: the register file's write gate feeds leaf gates of its own, so its registers form a tree apart from the free-running one"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_arprot*", "s_axil_awprot*"]
 reason = "registers are 32-bit words at byte addresses, so address bits 1 and 0 are not decoded, and the protection bits are ignored, as the register port is specified"
