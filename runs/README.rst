@@ -89,3 +89,13 @@ routing. The record named in the last column gives the paths, the diagnosis and 
      - 0
      - 8,286
      - `axil_clk tree rebalanced on the routes <2026-12-20-top-clock-rebalance.rst>`_
+   * - 5
+     - ``cabac_top``, 6 engines
+     - final, GDS, views
+     - +22.8
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 8,238
+     - `clock gates for the synchronous-reset registers <2026-12-21-top-clock-gates.rst>`_
