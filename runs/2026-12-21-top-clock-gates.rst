@@ -165,6 +165,11 @@ whole top ended (18 and 19 minutes, about 27 GB each); each survivor's proof the
 took its own step about two minutes, so no survivor was tried. The same run on the run 4 RTL
 (93 minutes) caught 25 of 30 and 16 of 20 as before.
 
+The engine's rtl check was run once more on its final layout (of run 3), alone at ``-j 1`` with
+nothing else on the machine: its ABC proof ended after 30 minutes, and the command's own process
+then grew to 49 GB within ten minutes and was stopped by the kernel, so that check still has no
+result (a 'tool:' row).
+
 Own checks on run 5: the floorplan check, the cell mix, the scan shift of the top's nine chains
 (no wrong bit, no memory enable in shift), the four-state check after reset, flat timing in both
 modes at SS and FF (on the engine's netlist and SPEF of its group run and the top's of this group
