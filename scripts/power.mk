@@ -12,7 +12,7 @@ POWER_$(1)_$(2)_REPORT ?= $(POWER_OUT)/$(3)_$(2)/report.json
 $(POWER_OUT)/$(3)_$(2)/report.json: build/$(3)/6_final.def build/$(3)/6_final.gds signoff/$(3).toml \
   signoff/power/$(2).toml tb/cabac_tb.sv
 	@mkdir -p $$(@D)
-	signoff run signoff/$(3).toml --only power -D power_run=$(2) -j $(SIGNOFF_RUN_CORES) --out $$(@D) \
+	signoff run signoff/$(3).toml --only power -D power_run=$(2) -j $$(SIGNOFF_RUN_CORES) --out $$(@D) \
 	  > $(POWER_OUT)/$(3)_$(2).log 2>&1 || { tail -20 $(POWER_OUT)/$(3)_$(2).log; exit 1; }
 endef
 $(foreach run,$(POWER_SHARE_RUNS),$(eval $(call power_run,ENGINE,$(run),$(ENGINE))))
