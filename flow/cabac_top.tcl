@@ -54,7 +54,12 @@ set place_density 0.45
 # both trees reach the engines' clock pins and the spine flops; the builder balances the engines
 # by the insertion delay that their timing views give
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# the tree runs at every clk edge whatever the engines do, so it is built for power: no BUFx12f,
+# whose own internal power at 316 places was 3.2 mW of the tree's 3.9 mW with two engines busy
+# (run 5), and leaves that aim at a 60 ps slew at the registers and gates in place of the
+# libraries' 37.5 ps. Tried on the run 5 placement, this cut the tree's own power by 16% at SS
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_max_slew 60
 set clock_max_skew 40
 
 # the axil_clk tree is delayed at its root, a buffer at a time, to the clk tree's mean arrival,
@@ -72,3 +77,6 @@ set hold_margin 5
 
 # repair on the routed and extracted level, for the last misses
 set eco_hold_margin 3
+# with the run 6 tree, the repair met setup by 1.0 ps on estimated wires and the rerouted
+# axil_clk read-data paths came out at -3.4 ps
+set eco_setup_margin 10

@@ -9,7 +9,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # the axil_clk tree is shorter than the clk tree, which waits for the engines' insertion delay.
 # Every crossing between the two is a single-cycle path, so buffers at the axil_clk port delay

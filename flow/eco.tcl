@@ -75,7 +75,11 @@ if {$cut || $setup < 0 || $hold < 0} {
     $kept connect $port_net
     dict set touched [$port_net getName] $port_net
   }
-  repair_timing -setup -hold -hold_margin $eco_hold_margin
+  # the nets that the repair changes are routed again and can come out a few ps slower than
+  # their estimate, so a level may ask the repair to keep a setup margin in hand
+  set setup_margin {}
+  if {[info exists eco_setup_margin]} { set setup_margin [list -setup_margin $eco_setup_margin] }
+  repair_timing -setup -hold -hold_margin $eco_hold_margin {*}$setup_margin
   detailed_placement
   check_placement -verbose
 
