@@ -249,7 +249,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/reference.v tools/e
 	touch $@
 
 # top layout through global placement, with the engine's abstract
-ENGINE_VIEWS := $(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib
+ENGINE_VIEWS := $(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib $(ENGINE_DIR)/abstract/$(ENGINE)_FF.lib
 TOP_LAYOUT = DESIGN=$(TOP) SDC_FILE=constraints/$(TOP).sdc NUM_ENGINES=$(NUM_ENGINES) \
   BLOCK_LEF=$(ENGINE_DIR)/abstract/$(ENGINE).lef BLOCK_LIB=$(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib \
   BLOCK_LIB_FAST=$(ENGINE_DIR)/abstract/$(ENGINE)_FF.lib
