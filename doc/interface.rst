@@ -191,7 +191,9 @@ Each pipe ``p`` transfers a beat in a cycle in which ``se_out_valid[p]`` and
 ``se_out_ready[8p + se_out_engine[3p+2:3p]]`` are high. Beats of one engine keep their order. Beats
 of different engines on one pipe may interleave, each tagged by ``se_out_engine``, so the pipe must
 sort them by engine. Arbitration is round robin among the engines whose ready bit is high, and no
-engine waits for ever while its ready bit stays high. The port may replace a presented beat that was
+engine waits for ever while its ready bit stays high. After a reset of ``clk`` each pipe starts
+afresh: ``se_out_engine`` reads 0 until the pipe presents its first beat, and of several engines
+that wait on a pipe which has presented nothing since the reset, the lowest engine number goes first. The port may replace a presented beat that was
 not accepted with another engine's beat, so a pipe must not assume that a presented beat stays. A
 pipe may hold off one engine indefinitely without delaying the beats of any other engine.
 

@@ -209,6 +209,7 @@ module cabac_tb;
   bit drop_expected;
   bit drop_leaving;
   bit reset_end_beat_moved;
+  int first_present [4];
   longint ready_rule_from;
   int axil_low_count;
   bit axil_reset_window;
@@ -312,6 +313,7 @@ module cabac_tb;
     end
 
     track_clk_reset();
+    check_pipe_start();
     observe_bitstream();
     observe_outputs();
     check_ready_rule();
@@ -342,6 +344,9 @@ module cabac_tb;
       clk_reset_window = 1'b1;
       drop_expected = 1'b1;
       reset_seen = 1'b1;
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        first_present[pipe] = -1;
+      end
     end
     if (!clk_reset_window) begin
       if (checks_on && drop_expected && !drop_leaving && bs_in_ready !== 8'hFF) begin
@@ -368,6 +373,24 @@ module cabac_tb;
     end
     if (rst_n === 1'b1 && rst_high_count > RELEASE_LIMIT) begin
       fail($sformatf("bs_in_ready still low %0d cycles after rst_n rose", rst_high_count));
+    end
+  endfunction
+
+  // se_out_engine holds its reset value 0 until the pipe presents its first beat after the reset
+  function automatic void check_pipe_start();
+    if (!reset_seen || clk_reset_window) begin
+      return;
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      if (first_present[pipe] >= 0) begin
+        continue;
+      end
+      if (se_out_valid[pipe] === 1'b1) begin
+        first_present[pipe] = se_out_engine[3*pipe +: 3];
+      end else if (se_out_engine[3*pipe +: 3] !== 3'd0) begin
+        fail($sformatf("se_out_engine[%0d] = %b after rst_n with no beat presented yet, expected 0", pipe,
+                       se_out_engine[3*pipe +: 3]));
+      end
     end
   endfunction
 
@@ -1508,6 +1531,7 @@ module cabac_tb;
     logic [31:0] data;
     logic [1:0] response;
     int drop_beats;
+    int first_job;
     // a slow dma keeps the bitstream moving while the first slices end
     add_set_jobs();
     dma_random = 1'b1;
@@ -1581,11 +1605,60 @@ module cabac_tb;
     set_irq_enable(IRQ_ALL);
     irq_seen = 32'h0;
     irq_handler_on = 1'b1;
-    add_set_jobs();
     dma_random = 1'b0;
+    run_first_choice();
+    first_job = job_total;
+    add_set_jobs();
     dma_mode = DMA_JOBS;
-    push_jobs(0, job_total);
+    push_jobs(first_job, job_total);
     wait_for_jobs(work_limit);
+  endtask
+
+  // engines 0 and 1 wait together on pipe 0, which has presented nothing since the reset. The
+  // round robin starts with no engine granted, so engine 0 must be presented first.
+  task automatic run_first_choice();
+    int shortest;
+    int job_a;
+    int job_b;
+    longint start;
+    shortest = -1;
+    for (int slice = 0; slice < set_slices; slice++) begin
+      if (slice_replayable(slice) && (shortest < 0 || slice_bins(slice) < slice_bins(shortest))) begin
+        shortest = slice;
+      end
+    end
+    if (shortest < 0) begin
+      fail("no slice to replay for the first choice after rst_n");
+    end
+    if (first_present[0] >= 0) begin
+      fail("bench: pipe 0 presented a beat before the first choice");
+    end
+
+    ready_mode[0] = READY_HOLD;
+    ready_mode[1] = READY_HOLD;
+    job_a = add_job(shortest, 0, 0);
+    job_b = add_job(shortest, 1, 0);
+    dma_mode = DMA_JOBS;
+    push_jobs(job_a, job_b + 1);
+    start = cycle;
+    while (beats_taken[0] == 0 || beats_taken[1] == 0) begin
+      @(posedge clk);
+      if (cycle - start > work_limit) begin
+        fail("engines 0 and 1 took no bitstream with pipe 0 held");
+      end
+    end
+    wait_clk(300);
+    if (first_present[0] >= 0) begin
+      fail($sformatf("pipe 0 presented engine %0d with both ready bits low", first_present[0]));
+    end
+
+    // both ready bits rise in the same cycle
+    ready_mode[0] = READY_ALWAYS;
+    ready_mode[1] = READY_ALWAYS;
+    wait_for_jobs(work_limit);
+    if (first_present[0] != 0) begin
+      fail($sformatf("first beat on pipe 0 after rst_n came from engine %0d, expected engine 0", first_present[0]));
+    end
   endtask
 
   task automatic run_reset_axil();
@@ -1723,11 +1796,16 @@ module cabac_tb;
     if (replay.size() == 0) begin
       fail("errors set has no slice without error to replay");
     end
+    // no two queued slices share engine, pipe and slice, so a push written over a queued entry loses
+    // a slice that the scoreboard waits for
+    if (QUEUE_DEPTH > 4 * num_engines && replay.size() < 2) begin
+      fail("errors set has too few slices to fill the queue with distinct descriptors");
+    end
     write_ok(REG_CTRL, 32'h0);
     first_job = job_total;
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      job = add_job(replay[index % replay.size()], set_engine(replay[index % replay.size()]),
-                    index % 4);
+      job = add_job(replay[(index / (4 * num_engines)) % replay.size()], index % num_engines,
+                    (index / num_engines) % 4);
     end
     for (int index = first_job; index < job_total; index++) begin
       push_job(index);
@@ -2212,6 +2290,9 @@ module cabac_tb;
     drop_expected = 1'b0;
     drop_leaving = 1'b0;
     reset_end_beat_moved = 1'b0;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      first_present[pipe] = -1;
+    end
     ready_rule_from = 0;
     axil_low_count = 0;
     axil_reset_window = 1'b0;
