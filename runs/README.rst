@@ -99,3 +99,13 @@ routing. The record named in the last column gives the paths, the diagnosis and 
      - 0
      - 8,238
      - `clock gates for the synchronous-reset registers <2026-12-21-top-clock-gates.rst>`_
+   * - 6
+     - ``cabac_top``, 6 engines
+     - final, GDS, views
+     - +19.3
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 8,292
+     - `top clock tree built for power <2026-12-21-top-clock-power.rst>`_
