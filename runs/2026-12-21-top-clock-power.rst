@@ -164,6 +164,12 @@ layout, since the machine that held the earlier results was replaced.
      - pass, 4,355 s at ``-j 2`` beside the other groups
    * - engine: drc
      - pass: 44 of the die's 216 windows drawn, 622 s at ``-j 4``
+   * - engine: gatesim
+     - pass: 24 of 24 items, 5,747 s at ``-j 2`` beside the other groups
+   * - engine: rtl, at ``-j 1``
+     - no result: its ABC proof ended 15 minutes in with cases left for random cycles, and the
+       command's own process, at 19 GB then, grew to 49 GB within eight minutes and was stopped by
+       the kernel 37 minutes in; ``make equiv`` proves the placed engine equal to its RTL (39 s)
 
 The engine's static drop rose from 0.201% to 0.294% on VDD (at most 0.4%), because its full-load
 power is now counted over the run proper that the bench prints (21.02 mW at TT, of which 15.69 mW
