@@ -71,7 +71,8 @@ named by their plusargs. A row whose cover is a layout run names the stage where
      - Every AXI4-Lite output and ``irq`` is driven by an ``axil_clk`` register.
      - sign-off timing of ``cabac_top`` in ``func`` at SS: a partial run on the routed top (run 3)
        passed every output, the worst output setup +172 ps at ``bs_in_ready[5]``; on the final top
-       +159 ps at the same port (run 4) and +148 ps at ``bs_in_ready[3]`` (run 5)
+       +159 ps at the same port (run 4), +148 ps at ``bs_in_ready[3]`` (run 5) and +146 ps at
+       ``bs_in_ready[4]`` (run 6)
    * - 8
      - Six engines in two rows of three 118 x 104 um engines give a 1.5:1 die.
      - blocks the outline
