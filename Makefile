@@ -93,15 +93,18 @@ $(ENGINE_DIR)/4_place.rpt: $(ENGINE_DIR)/4_place.odb flow/report.tcl
 	$(ENGINE_LAYOUT) SIGNOFF_MODE=func IN=$(basename $<) OUT=$@ $(PNR_RUN) flow/report.tcl > $(basename $@)_report.log 2>&1
 
 # engine views from the final engine, one corner a session
-$(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib &: $(ENGINE_DIR)/6_final.odb flow/abstract.tcl
+$(ENGINE_DIR)/abstract.md5: $(ENGINE_DIR)/6_final.odb flow/abstract.tcl FORCE
+	$(call content_stamp)
+
+$(ENGINE_DIR)/abstract/$(ENGINE).lef $(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib &: $(ENGINE_DIR)/abstract.md5
 	$(ENGINE_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=SS IN=$(ENGINE_DIR)/6_final OUT=$(ENGINE_DIR)/abstract \
 	  $(PNR_RUN) flow/abstract.tcl > $(ENGINE_DIR)/abstract_SS.log 2>&1 || { grep -E "ERROR|Error" $(ENGINE_DIR)/abstract_SS.log | head; exit 1; }
 
-$(ENGINE_DIR)/abstract/$(ENGINE)_TT.lib: $(ENGINE_DIR)/6_final.odb flow/abstract.tcl
+$(ENGINE_DIR)/abstract/$(ENGINE)_TT.lib: $(ENGINE_DIR)/abstract.md5
 	$(ENGINE_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=TT VIEW_LIBS="$(LIB_TYPICAL)" IN=$(ENGINE_DIR)/6_final OUT=$(@D) \
 	  $(PNR_RUN) flow/abstract.tcl > $(ENGINE_DIR)/abstract_TT.log 2>&1
 
-$(ENGINE_DIR)/abstract/$(ENGINE)_FF.lib: $(ENGINE_DIR)/6_final.odb flow/abstract.tcl
+$(ENGINE_DIR)/abstract/$(ENGINE)_FF.lib: $(ENGINE_DIR)/abstract.md5
 	$(ENGINE_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=FF VIEW_LIBS="$(LIB_FAST)" IN=$(ENGINE_DIR)/6_final OUT=$(@D) \
 	  $(PNR_RUN) flow/abstract.tcl > $(ENGINE_DIR)/abstract_FF.log 2>&1
 
@@ -202,11 +205,14 @@ top-final: top-route $(TOP_DIR)/6_3_eco.rpt $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_
 HANDOFF_DIR := build/handoff
 TOP_CORNER_VIEWS := $(foreach corner,SS TT FF,$(TOP_DIR)/abstract/$(TOP)_$(corner).lib)
 
-$(TOP_DIR)/abstract/$(TOP).lef $(TOP_DIR)/abstract/$(TOP)_SS.lib &: $(TOP_DIR)/6_final.odb flow/abstract.tcl
+$(TOP_DIR)/abstract.md5: $(TOP_DIR)/6_final.odb flow/abstract.tcl $(ENGINE_CORNER_VIEWS) FORCE
+	$(call content_stamp)
+
+$(TOP_DIR)/abstract/$(TOP).lef $(TOP_DIR)/abstract/$(TOP)_SS.lib &: $(TOP_DIR)/abstract.md5
 	$(TOP_LAYOUT) TIMING_VIEW=1 VIEW_CORNER=SS IN=$(TOP_DIR)/6_final OUT=$(TOP_DIR)/abstract \
 	  $(PNR_RUN) flow/abstract.tcl > $(TOP_DIR)/abstract_SS.log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/abstract_SS.log | head; exit 1; }
 
-$(TOP_DIR)/abstract/$(TOP)_%.lib: $(TOP_DIR)/6_final.odb flow/abstract.tcl $(ENGINE_DIR)/abstract/$(ENGINE)_%.lib
+$(TOP_DIR)/abstract/$(TOP)_%.lib: $(TOP_DIR)/abstract.md5
 	$(TOP_LAYOUT) BLOCK_LIB=$(ENGINE_DIR)/abstract/$(ENGINE)_$*.lib TIMING_VIEW=1 VIEW_CORNER=$* \
 	  VIEW_LIBS="$(if $(filter TT,$*),$(LIB_TYPICAL),$(LIB_FAST))" IN=$(TOP_DIR)/6_final OUT=$(@D) \
 	  $(PNR_RUN) flow/abstract.tcl > $(TOP_DIR)/abstract_$*.log 2>&1
