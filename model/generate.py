@@ -431,8 +431,9 @@ def build_tiles_pcm(seed):
     case.psets[0] = hevc_pset(128, 64, ctb=4, tiles=1, tile_columns_minus1=1, tile_rows_minus1=1,
                               column_bounds=[3, 0, 0, 0, 0, 0, 0], row_bounds=[2, 0, 0, 0, 0, 0, 0],
                               pcm=1)
-    case.psets[1] = hevc_pset(640, 64, ctb=5, tiles=1, tile_columns_minus1=2,
-                              column_bounds=[5, 17, 0, 0, 0, 0, 0], pcm=1, log2_min_pcm=3,
+    # five tile columns, so that a slice starts in tile column 4 with bit 4 of its column set
+    case.psets[1] = hevc_pset(640, 64, ctb=5, tiles=1, tile_columns_minus1=4,
+                              column_bounds=[2, 5, 9, 17, 0, 0, 0], pcm=1, log2_min_pcm=3,
                               log2_max_pcm=4)
     case.psets[2] = hevc_pset(192, 96, ctb=5, pcm=1, bit_depth_luma_minus8=2,
                               bit_depth_chroma_minus8=2, pcm_depth_luma_minus1=9,
