@@ -287,6 +287,32 @@ engine caught none either and was not kept. None of these arguments is a formal 
    * - 104, tile-column bound test (``g_engine[2]``)
      - unused column bounds hold the picture width, which the remainder never reaches
 
-The engine's survivors (the tile-column walk twice, the init-table write term of the slice
-control, the residual request select, the prefetch window's read enable and the reader's last-beat
-flag) were not worked through in this run and are open.
+The engine's survivors were worked through in the same way, with the engine check's mutant model
+(where every engine carries the mutant) and a probe that traced engine 0's ports in all twelve runs
+against the unmutated trace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine survivor
+     - Finding
+   * - 5, bit 4 of the remainder stuck at 0 in the search for tile-column bound 4
+     - reachable: with five or more tile columns, a slice whose first CTB lies in column 4 with bit 4
+       of its column set is placed in column 3; no case set had more than three tile columns. The
+       tiles_pcm set's second parameter set now has five (commit ``bf11fbd``), and with the mutant
+       the run fails at a CTB start record of address 17 where 38 is expected
+   * - 6, the init-table write term stuck at 1 in the intake's busy state
+     - timing only: the root gate stays open, so the clock-running status after a wake rises a
+       cycle later than without it; no figure of the interface fixes that latency
+   * - 23, the multiply state's compare constant in the CTB walk
+     - timing only: the address multiply takes 25 steps instead of 9 with the same result, so every
+       HEVC slice starts 16 cycles later; no figure of the interface fixes that latency
+   * - 30, bit 11 of the coding unit's request stuck at 0 where it hands over to the residual
+     - equivalent by reasoning: every hand-over is a regular-bin request, whose bit 11 is 0; traces
+       identical
+   * - 96, the prefetch window's read enable without its scan and test-mode term
+     - shows only with ``scan_en`` or ``test_mode`` high during a decode, which the interface rules
+       out in functional operation
+   * - 104, the reader's last-beat flag stuck at 0
+     - equivalent by reasoning: whenever the end flag is set the reader is already done with no
+       word pending; traces identical
