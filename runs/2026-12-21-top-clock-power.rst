@@ -316,3 +316,20 @@ against the unmutated trace.
    * - 104, the reader's last-beat flag stuck at 0
      - equivalent by reasoning: whenever the end flag is set the reader is already done with no
        word pending; traces identical
+
+Checks on the case sets of commit ``bf11fbd``
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, checks
+     - Result
+   * - top: lock, design, bench, coverage, goals
+     - pass: 16 of 16 bench items, 97.5% of lines and 95.7% of branches, mixed 0.8344
+   * - top: gatesim
+     - pass: 24 of 24 items, 1,714 s at ``-j 3``
+   * - engine: mutants
+     - pass: 27 of 30 (1 more proved equivalent), 18 of 20 in control, 1,406 s at ``-j 2``;
+       survivor 5 is caught
+
