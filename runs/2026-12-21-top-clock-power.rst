@@ -329,6 +329,8 @@ Checks on the case sets of commit ``bf11fbd``
      - pass: 16 of 16 bench items, 97.5% of lines and 95.7% of branches, mixed 0.8344
    * - top: gatesim
      - pass: 24 of 24 items, 1,714 s at ``-j 3``
+   * - engine: lock, design, bench, coverage
+     - pass: 15 of 15 bench items
    * - engine: mutants
      - pass: 27 of 30 (1 more proved equivalent), 18 of 20 in control, 1,406 s at ``-j 2``;
        survivor 5 is caught
