@@ -331,6 +331,8 @@ Checks on the case sets of commit ``bf11fbd``
      - pass: 24 of 24 items, 1,714 s at ``-j 3``
    * - engine: lock, design, bench, coverage
      - pass: 15 of 15 bench items
+   * - engine: gatesim
+     - pass: 24 of 24 items, 3,020 s at ``-j 3``
    * - engine: mutants
      - pass: 27 of 30 (1 more proved equivalent), 18 of 20 in control, 1,406 s at ``-j 2``;
        survivor 5 is caught
