@@ -336,4 +336,7 @@ Checks on the case sets of commit ``bf11fbd``
    * - engine: mutants
      - pass: 27 of 30 (1 more proved equivalent), 18 of 20 in control, 1,406 s at ``-j 2``;
        survivor 5 is caught
+   * - top: mutants, ``-j 1``, patience 3
+     - pass: 26 of 30, 16 of 20 in control, 4,768 s; the same eight survivors as on commit
+       ``197dc0c``
 
