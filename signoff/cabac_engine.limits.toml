@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# the outline that 54% starting utilization gives the engine at the frozen RTL (174.53 x 112.86 um)
+[[goal]]
+figure = "die_area_um2"
+max = 19750

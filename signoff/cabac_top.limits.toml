@@ -71,3 +71,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_mixed_bins_per_engine_cycle"
 min = 0.75
+
+# the 2:1 outline that six engines at 54% starting utilization give at the frozen RTL
+# (558.14 x 279.18 um)
+[[goal]]
+figure = "die_area_um2"
+max = 156000
