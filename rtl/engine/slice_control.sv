@@ -176,6 +176,7 @@ module slice_control
   // running slice
   logic       previous_valid_q;
   logic [5:0] previous_stream_q;
+  logic       previous_hevc_q;
   logic       previous_error_q;
 
   always_ff @(posedge gclk) begin
@@ -204,6 +205,7 @@ module slice_control
       arith_clear <= 1'b0;
       previous_valid_q <= 1'b0;
       previous_stream_q <= 6'd0;
+      previous_hevc_q <= 1'b0;
       previous_error_q <= 1'b0;
     end
     else begin
@@ -213,12 +215,13 @@ module slice_control
       if (promote) begin
         running_q <= 1'b1;
         run_bank <= loaded_bank_q;
-        dep_ok <= previous_valid_q & (previous_stream_q == loaded_q[0][12:7]) & ~previous_error_q;
+        dep_ok <= previous_valid_q & previous_hevc_q & (previous_stream_q == loaded_q[0][12:7]) & ~previous_error_q;
       end
       else if (done) begin
         running_q <= 1'b0;
         previous_valid_q <= 1'b1;
         previous_stream_q <= desc0[12:7];
+        previous_hevc_q <= ps0[0];
         previous_error_q <= error;
       end
     end
