@@ -33,8 +33,9 @@ module ctx_store
   localparam logic [6:0] WPP_BASE = 7'd40;
   localparam logic [6:0] DEP_BASE = 7'd60;
 
-  // working contexts, context k in word k/8 lane k%8
-  logic [6:0] state_q [WORDS][8];
+  // working contexts, context k in word k/8 lane k%8 at bits 7*(k%8)
+  // one packed word per entry, so that every register keeps the same name through synthesis
+  logic [55:0] state_q [WORDS];
 
   // and-or select from the one-hot index of the decoder's current request
   logic [6:0] lane_pick [8];
@@ -43,7 +44,7 @@ module ctx_store
     for (int l = 0; l < 8; l++) begin
       lane_pick[l] = 7'd0;
       for (int w = 0; w < WORDS; w++) begin
-        lane_pick[l] = lane_pick[l] | (state_q[w][l] & {7{rd_word_select[w]}});
+        lane_pick[l] = lane_pick[l] | (state_q[w][7*l +: 7] & {7{rd_word_select[w]}});
       end
     end
     rd_state = 7'd0;
@@ -105,7 +106,7 @@ module ctx_store
     for (int w = 0; w < 20; w++) begin
       if (word_q == 6'(w)) begin
         for (int l = 0; l < 8; l++) begin
-          save_data[7*l +: 7] = state_q[w][l];
+          save_data[7*l +: 7] = state_q[w][7*l +: 7];
         end
       end
     end
@@ -283,7 +284,7 @@ module ctx_store
     for (int w = 0; w < WORDS; w++) begin
       for (int l = 0; l < 8; l++) begin
         if (ctx_we ? (ctx_widx == 9'(8 * w + l)) : (word_write && word_write_index == 6'(w))) begin
-          state_q[w][l] <= lane_data[l];
+          state_q[w][7*l +: 7] <= lane_data[l];
         end
       end
     end
