@@ -71,3 +71,16 @@ reason = "scan flops are swapped in and stitched by location after placement, an
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another and at each chain end"
+
+# the committed hand-off views against those that make handoff wrote last
+[[rebuilt]]
+committed = "views/cabac_engine/*.lef"
+built = "build/handoff/cabac_engine/*.lef"
+
+[[rebuilt]]
+committed = "views/cabac_engine/*.lib"
+built = "build/handoff/cabac_engine/*.lib"
+
+[[rebuilt]]
+committed = "views/cabac_engine/*.sdc"
+built = "build/handoff/cabac_engine/*.sdc"

@@ -85,3 +85,16 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_arprot*", "s_axil_awprot*"]
 reason = "registers are 32-bit words at byte addresses, so address bits 1 and 0 are not decoded, and the protection bits are ignored, as the register port is specified"
+
+# the committed hand-off views against those that make handoff wrote last
+[[rebuilt]]
+committed = "views/cabac_top/*.lef"
+built = "build/handoff/cabac_top/*.lef"
+
+[[rebuilt]]
+committed = "views/cabac_top/*.lib"
+built = "build/handoff/cabac_top/*.lib"
+
+[[rebuilt]]
+committed = "views/cabac_top/*.sdc"
+built = "build/handoff/cabac_top/*.sdc"

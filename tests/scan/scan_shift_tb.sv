@@ -4,8 +4,6 @@ module scan_shift_tb;
 
   `include "scan_params.svh"
 
-  localparam real SHIFT_PERIOD_NS = 10.0;
-
   logic shift_clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
@@ -15,6 +13,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] expected [CYCLES];
 
   `include "scan_dut.svh"
+  `include "scan_peek.svh"
 
   always #(SHIFT_PERIOD_NS / 2) shift_clk = ~shift_clk;
 
@@ -36,6 +35,8 @@ module scan_shift_tb;
   int errors [CHAINS];
   int compared [CHAINS];
   logic [CHAINS-1:0] observed;
+  logic peek_expected [PEEKS];
+  int peek_errors = 0;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
@@ -43,8 +44,9 @@ module scan_shift_tb;
     end
     $readmemb({vectors, "/stimulus.mem"}, stimulus);
     $readmemb({vectors, "/expected.mem"}, expected);
-    if ($isunknown(stimulus[CYCLES-1]) || $isunknown(expected[CYCLES-1])) begin
-      $fatal(1, "vectors in %s are short of %0d cycles", vectors, CYCLES);
+    $readmemb({vectors, "/peek.mem"}, peek_expected);
+    if ($isunknown(stimulus[CYCLES-1]) || $isunknown(expected[CYCLES-1]) || $isunknown(peek_expected[PEEKS-1])) begin
+      $fatal(1, "vectors in %s are short", vectors);
     end
 
     #1 shifting = 1'b1;
@@ -53,6 +55,16 @@ module scan_shift_tb;
       @(negedge shift_clk);
       #(SHIFT_PERIOD_NS / 4);
       observed = scan_out;
+      if (cycle == PEEK_CYCLE) begin
+        for (int index = 0; index < PEEKS; index++) begin
+          if (peeked[index] !== peek_expected[index]) begin
+            peek_errors++;
+            if (peek_errors <= 10) begin
+              $error("flop %0d of peeks.txt: QN %b, expected %b", index, peeked[index], peek_expected[index]);
+            end
+          end
+        end
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (expected[cycle][chain] !== 1'bx) begin
           compared[chain]++;
@@ -77,8 +89,10 @@ module scan_shift_tb;
         if (errors[chain] != 0 || compared[chain] == 0) failed++;
       end
       $display("SRAM enables: %0d pins, %0d events with an enable not 0", ENABLES, enable_errors);
-      if (failed != 0 || enable_errors != 0) begin
-        $fatal(1, "SCAN SHIFT FAIL: %0d chains wrong, %0d SRAM enable events", failed, enable_errors);
+      $display("flop contents at cycle %0d: %0d flops, %0d wrong", PEEK_CYCLE, PEEKS, peek_errors);
+      if (failed != 0 || enable_errors != 0 || peek_errors != 0) begin
+        $fatal(1, "SCAN SHIFT FAIL: %0d chains wrong, %0d SRAM enable events, %0d flops wrong", failed, enable_errors,
+               peek_errors);
       end
       $display("SCAN SHIFT PASS: %0d chains, %0d cycles", CHAINS, CYCLES);
     end
