@@ -630,11 +630,12 @@ Test and hand-off views
 -----------------------
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. Scan test of the nine chains is
-described in Scan chains of cabac_top. Capture is not a signed-off mode. The memory enables are held
-low in shift, and software loads the init tables again after a scan test.
+described in Pilchuck-CABAC scan reference. Capture is not a signed-off mode. The memory enables are
+held low in shift, and software loads the init tables again after a scan test.
 
-``make handoff`` builds the views of both levels into ``build/handoff/cabac_top`` and
-``build/handoff/cabac_engine``. Each folder holds an ``MD5SUMS`` manifest of its files.
+``make handoff`` writes the views of both levels from their final databases into
+``build/handoff/cabac_top`` and ``build/handoff/cabac_engine``, reads every view back with a tool
+that did not write it, and then writes each folder's manifest.
 
 .. list-table::
    :header-rows: 1
@@ -642,24 +643,97 @@ low in shift, and software loads the init tables again after a scan test.
    * - File
      - Contents
    * - ``cabac_top.gds``
-     - the final layout with the engines' layout and the standard cells merged in
+     - the final layout with the engines' layout and the standard cells merged in, and empty memory
+       cells
    * - ``cabac_top.lef``
      - the abstract, pins and the obstruction of every layer
    * - ``cabac_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models of the routed level with its extracted wires and built clock trees, engines
-       included through their timing models
+       included through their timing models of the same corner
    * - ``cabac_top.v``
-     - the final netlist, engines as instances of ``cabac_engine``
+     - the logical netlist, engines as instances of ``cabac_engine``, without the cells that have no
+       function (fill, decap, taps and tie cells whose output reaches no pin)
+   * - ``cabac_top_physical.v``
+     - the physical netlist, every cell with its supply connections
    * - ``cabac_top.spef``
-     - the extracted wires of the top (the kit has one extraction corner)
+     - the extracted wires of the top, with coupling capacitance
    * - ``cabac_top_func.sdc``, ``cabac_top_shift.sdc``
      - each mode's constraints as the routed level reads them, with the budgets resolved against
        the reference registers
-   * - ``MD5SUMS``
-     - the manifest
+   * - ``cabac_top.chains``
+     - the scan chains of the final layout, in the format of Pilchuck-CABAC scan reference (Chain
+       file)
+   * - ``manifest.txt``
+     - size and SHA-256 of every file, the commit and whether the worktree was clean, and the final
+       database that the views were written from, with its SHA-256
+
+Each level has one SPEF for all corners. The kit has one set of extraction rules, and the sign-off
+times every corner with the same parasitics. The chain file is the one that ``make scan-chains``
+writes. It gives the md5 sum of the netlist that it describes, and ``make handoff`` fails unless
+that sum matches ``cabac_top.v``.
 
 The engine's folder holds the same views of ``cabac_engine``, for flat timing and for checks below
-the top. Its netlist and SPEF are needed to time the engines flat.
+the top. Its netlist and SPEF are needed to time the engines flat, and its chain file to expand the
+engine segments of the top's chains.
+
+The LEF, the Liberty models, the SDC files and the manifests of both levels are committed in
+``views/``, copied by ``make views`` from the last ``make handoff``. The sign-off's ``rebuilt``
+check compares each committed view with the one that ``make handoff`` wrote last, and Liberty
+figures must agree within 1%. The GDS, netlists, SPEF and chain files are not committed, and the
+manifest identifies them.
+
+Timing from the views
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-timing`` times the top twice from the hand-off views, once with the six engines as
+their Liberty models and once flat with the engines' netlists and parasitics. Each corner runs in a
+session of its own, setup at SS and hold at FF.
+
+.. list-table:: Worst slack in the functional mode, final layouts of commit ``04c4285``
+   :header-rows: 1
+
+   * - Paths
+     - Engine models (ps)
+     - Flat (ps)
+     - Worst path
+   * - all, setup at SS
+     - +65.8
+     - +34.7
+     - models ``u_regs.ack_toggle_q`` to ``u_axil_slave.rdata_q[9]``, flat inside ``g_engine[0]``
+       (``u_cu.state_q[218]`` to ``u_residual.state_q[358]``)
+   * - the top's own, setup at SS
+     - +65.8
+     - +65.8
+     - ``u_regs.ack_toggle_q`` to ``u_axil_slave.rdata_q[9]``
+   * - across an engine boundary, setup at SS
+     - +95.5
+     - +95.6
+     - ``g_engine[3]`` ``scan_out[5]`` to ``g_engine[4]`` ``scan_in[5]``
+   * - all, hold at FF
+     - +10.1
+     - +8.0
+     - models ``u_queue.pick_q[29]`` to ``u_inbound.recent_q[34]/SI``, flat inside
+       ``g_engine[1]`` (``tskip_q`` to ``u_slice_control.ps1[29]/SI``)
+   * - the top's own, hold at FF
+     - +10.1
+     - +10.1
+     - ``u_queue.pick_q[29]`` to ``u_inbound.recent_q[34]/SI``
+   * - into an engine, hold at FF
+     - +54.1
+     - +54.1
+     - ``u_inbound.engine_data_q[126]`` to ``g_engine[0]`` ``bs_in_data[126]``
+   * - out of an engine, hold at FF
+     - +29.7
+     - +29.4
+     - models ``g_engine[3]`` ``se_out_data[8]`` to ``u_xbar.intake_beat_q[407]``, flat
+       ``g_engine[4]`` ``se_out_data[59]`` to ``u_xbar.intake_beat_q[591]``
+
+The models agree with flat timing on the top's own paths, and within 0.3 ps across the engine
+boundaries, where the worst hold out of an engine is 0.3 ps more optimistic with the models. Paths
+inside the engines are not in the models. They are the worst of the flat run at both corners, and
+they agree within 0.2 ps with the engine's own final report (+34.9 ps of setup and +8.0 ps of
+hold). In the shift mode the models are 10.5 ps pessimistic on the scan paths between engines
+(+4,470.5 ps against +4,481.0 ps flat).
 
 Known limitations
 -----------------
