@@ -231,6 +231,8 @@ named by their plusargs. A row whose cover is a layout run names the stage where
        is decoded, because the engine compares only the stream number and the previous slice's
        error. It then uses left-neighbour and above-row data that the H.264 slice left.
      - breaks function on a software error
-     - Open. The engine must also require an HEVC predecessor, as the reference model does. The
-       change is a reason for an RTL change after the freeze, with a layout run of its own.
-     - not covered: the bench has no such case
+     - The engine accepts a dependent segment only after an HEVC segment of its stream that ended
+       without error, as the reference model does. An RTL change after the freeze, built in the
+       layout run 7.
+     - ``+test=errors`` (an H.264 slice of stream 24 that completes on engine 0, then a dependent
+       segment of stream 24 on engine 0, refused with error 4, then a good HEVC slice)

@@ -386,6 +386,21 @@ def build_errors(seed):
         filler = bytes(rng.randrange(256) for _ in range(60))
         case.emit(case.descriptor(0, 1, SLICE_P, 30, stream=23, first_unit=3, dependent=1),
                   insert_emulation_prevention(filler), code=ERR_DEPENDENT_ORDER)
+
+    # dependent segment after an H.264 slice of its own stream that completed. its data is a real
+    # continuation, encoded behind an HEVC segment of the stream that is never sent.
+    if H264Chooser is not None:
+        good_h264(0, 24)
+        desc = case.descriptor(0, 1, SLICE_P, 30, stream=24, first_unit=3, dependent=1)
+        leading = Descriptor.from_words(desc.words())
+        leading.dependent = 0
+        leading.first_unit = 0
+        state = EngineState()
+        pset = case.psets[1].words()
+        encode_slice(leading.words(), pset, state, hevc_source(30, SLICE_P, segment_ctbs=3))
+        result = encode_slice(desc.words(), pset, state, hevc_source(30, SLICE_P, segment_ctbs=3))
+        case.emit(desc, insert_emulation_prevention(result.data), code=ERR_DEPENDENT_ORDER)
+        good_hevc(0, 25)
     return case
 
 
@@ -549,6 +564,34 @@ def build_corners(seed):
         desc = case.descriptor(engine, 3, slice_type, qp, stream=4 * engine + 3, first_unit=first)
         profile = Profile.for_qp(qp, inter=inter, **sparse)
         case.good(desc, RandomSource(rng.randrange(1 << 30), profile, segment_ctbs=36 - first))
+
+    # the merge cases once more on the even engines, whose slices above are all intra
+    for engine in range(0, 8, 2):
+        for slice_type, merge_candidates in ((SLICE_P, 1), (SLICE_B, 2)):
+            qp = rng.randint(26, 32)
+            desc = case.descriptor(engine, 1, slice_type, qp, stream=4 * engine + 1,
+                                   first_unit=rng.randrange(8), max_merge_cand=merge_candidates)
+            profile = Profile.for_qp(qp, inter=True, split_cu=0.7, merge=0.7, **sparse)
+            case.good(desc, RandomSource(rng.randrange(1 << 30), profile, target_bins=1000))
+    return case
+
+
+def build_test_mode(seed):
+    case = CaseSet('test_mode', seed)
+    case.psets[0] = hevc_pset(64, 64, ctb=6)
+    rng = case.rng
+
+    # one CTB of about 2,500 bins whose bitstream fits the prefetch window, so that a pause in
+    # its middle touches no memory but the window
+    def make_desc():
+        return case.descriptor(0, 0, SLICE_I, 34, stream=0, first_unit=0, sao_luma=0, sao_chroma=0)
+
+    def make_source(attempt):
+        return RandomSource(rng.randrange(1 << 30), Profile.for_qp(34), segment_ctbs=1)
+
+    ranged_slice(case, make_desc, make_source, low=2200, high=3200)
+    if case.slices[-1][4] > 24:
+        raise GenerationError('test_mode: %d beats, more than 24' % case.slices[-1][4])
     return case
 
 
@@ -562,6 +605,7 @@ BUILDERS = (
     ('tiles_pcm', build_tiles_pcm),
     ('tiles_rows', build_tiles_rows),
     ('corners', build_corners),
+    ('test_mode', build_test_mode),
 )
 
 

@@ -22,8 +22,12 @@ module cabac_tb;
   localparam int RESET_LATENCY = 3;
   localparam int RELEASE_LIMIT = 8;
   localparam int READY_GRACE = 16;
-  // ready of a stopped engine waits for the grant and then for the gated clock to be seen, four cycles more
-  localparam int WAKE_READY_CYCLES = 10;
+  // exact edges: bs_in_ready after the DESC_PUSH handshake to an idle engine, a cycle fewer at the
+  // first wake after CTRL.restart, and the beat of a refused dependent segment after that ready bit
+  localparam int WAKE_CYCLES = 12;
+  localparam int FIRST_WAKE_CYCLES = 11;
+  localparam int REFUSED_BEAT_CYCLES = 83;
+  localparam int TEST_MODE_CYCLES = 300;
   localparam int AXIL_TIMEOUT = 400;
 
   localparam int PRESENT_NONE = 0;
@@ -188,7 +192,10 @@ module cabac_tb;
   int dma_gap;
   longint last_job_beat [8];
   int wake_engine;
+  int wake_expected;
   longint wake_accept_cycle;
+  longint wake_ready_cycle;
+  bit first_wake;
   int dma_idle_percent;
   int dma_next;
   int present_kind;
@@ -220,6 +227,14 @@ module cabac_tb;
   bit rdata_armed;
   logic [31:0] rdata_held;
   bit last_accept_in_axil_reset;
+
+  // test-mode pause
+  bit test_mode_drive;
+  bit pause_watch;
+  bit pause_disturbed;
+  int pause_job;
+  int pause_index;
+  int pause_records;
 
   // interrupts
   bit irq_prev;
@@ -325,6 +340,7 @@ module cabac_tb;
     bs_in_first <= next_first;
     bs_in_last <= next_last;
     se_out_ready <= next_pipe_ready;
+    test_mode <= test_mode_drive;
 
     if (irq === 1'b1 && !irq_prev) begin
       last_irq_rise = cycle;
@@ -452,9 +468,15 @@ module cabac_tb;
     end
     for (int pipe = 0; pipe < 4; pipe++) begin
       if (se_out_valid[pipe] !== 1'b1) begin
-        if (checks_on && !clk_reset_window && se_out_valid[pipe] !== 1'b0) begin
+        if (pause_watch && se_out_valid[pipe] !== 1'b0) begin
+          pause_disturbed = 1'b1;
+        end else if (checks_on && !clk_reset_window && se_out_valid[pipe] !== 1'b0) begin
           fail($sformatf("se_out_valid[%0d] unknown", pipe));
         end
+        continue;
+      end
+      if (pause_watch) begin
+        watch_pause_beat(pipe);
         continue;
       end
       if ($isunknown(se_out_engine[3*pipe +: 3]) || $isunknown(se_out_first[pipe]) || $isunknown(se_out_last[pipe])) begin
@@ -477,6 +499,42 @@ module cabac_tb;
       outputs_moved++;
       last_se_move_cycle = cycle;
       take_beat(pipe, engine, se_out_data[128*pipe +: 128], se_out_first[pipe], se_out_last[pipe]);
+    end
+  endfunction
+
+  // beats of the paused slice, compared until the first record that departs or holds unknown bits
+  function automatic void watch_pause_beat(input int pipe);
+    int slice;
+    int base;
+    logic [2:0] engine;
+    logic [31:0] record;
+    engine = se_out_engine[3*pipe +: 3];
+    if ($isunknown(engine) || $isunknown(se_out_data[128*pipe +: 128]) || $isunknown(se_out_last[pipe])) begin
+      pause_disturbed = 1'b1;
+      return;
+    end
+    if (se_out_ready[8 * pipe + engine] !== 1'b1 || pause_disturbed) begin
+      return;
+    end
+    if (int'(engine) != job_engine[pause_job] || pipe != job_pipe[pause_job]) begin
+      pause_disturbed = 1'b1;
+      return;
+    end
+    slice = job_slice[pause_job];
+    base = slice_field(slice, F_FIRST_RECORD);
+    for (int slot = 0; slot < 4; slot++) begin
+      record = se_out_data[128*pipe + 32*slot +: 32];
+      if (record == 32'h0) begin
+        continue;
+      end
+      if (pause_index >= pause_records || record !== record_mem[base + pause_index]) begin
+        pause_disturbed = 1'b1;
+        return;
+      end
+      pause_index++;
+    end
+    if (se_out_last[pipe] && pause_index != pause_records) begin
+      pause_disturbed = 1'b1;
     end
   endfunction
 
@@ -583,11 +641,15 @@ module cabac_tb;
 
   function automatic void check_ready_rule();
     if (wake_engine >= 0 && bs_in_ready[wake_engine] === 1'b1) begin
-      if (wake_accept_cycle < 0 || cycle - wake_accept_cycle < WAKE_READY_CYCLES) begin
-        fail($sformatf("bs_in_ready[%0d] high %0d cycles after the push to its stopped engine, expected %0d or more",
-                       wake_engine, wake_accept_cycle < 0 ? -1 : cycle - wake_accept_cycle, WAKE_READY_CYCLES));
+      if (wake_accept_cycle < 0 || cycle - wake_accept_cycle != wake_expected) begin
+        fail($sformatf("bs_in_ready[%0d] high %0d cycles after the push to its idle engine, expected exactly %0d",
+                       wake_engine, wake_accept_cycle < 0 ? -1 : cycle - wake_accept_cycle, wake_expected));
       end
+      wake_ready_cycle = cycle;
       wake_engine = -1;
+    end else if (wake_engine >= 0 && wake_accept_cycle >= 0 && cycle - wake_accept_cycle > wake_expected) begin
+      fail($sformatf("bs_in_ready[%0d] still low %0d cycles after the push to its idle engine, expected it after exactly %0d",
+                     wake_engine, cycle - wake_accept_cycle, wake_expected));
     end
     for (int engine = 0; engine < num_engines; engine++) begin
       if (open_jobs[engine] > 0 || dma_head[engine] < dma_tail[engine]) begin
@@ -844,7 +906,7 @@ module cabac_tb;
         if (slot_write_address[master_slot] == REG_DESC_PUSH && first_push_cycle < 0) begin
           first_push_cycle = cycle;
         end
-        if (slot_write_address[master_slot] == REG_DESC_PUSH && data_done) begin
+        if (slot_write_address[master_slot] == REG_DESC_PUSH && data_done && wake_accept_cycle < 0) begin
           wake_accept_cycle = cycle;
         end
         s_axil_awvalid <= 1'b0;
@@ -854,7 +916,7 @@ module cabac_tb;
       if (!data_done && s_axil_wready === 1'b1) begin
         data_done = 1'b1;
         s_axil_wvalid <= 1'b0;
-        if (slot_write_address[master_slot] == REG_DESC_PUSH && address_done) begin
+        if (slot_write_address[master_slot] == REG_DESC_PUSH && address_done && wake_accept_cycle < 0) begin
           wake_accept_cycle = cycle;
         end
       end
@@ -1091,6 +1153,12 @@ module cabac_tb;
     end
   endtask
 
+  function automatic void arm_wake(input int engine, input int expected);
+    wake_engine = engine;
+    wake_expected = expected;
+    wake_accept_cycle = -1;
+  endfunction
+
   task automatic push_job(input int job);
     int engine;
     int slice;
@@ -1099,6 +1167,10 @@ module cabac_tb;
     engine = job_engine[job];
     slice = job_slice[job];
     key = 8 * job_pipe[job] + engine;
+    if (first_wake) begin
+      arm_wake(engine, FIRST_WAKE_CYCLES);
+      first_wake = 1'b0;
+    end
     open_jobs[engine]++;
     pipe_list[key][pipe_tail[key]] = job;
     pipe_tail[key]++;
@@ -1387,6 +1459,7 @@ module cabac_tb;
     drop_expected = 1'b0;
     drop_leaving = 1'b0;
     ready_rule_from = cycle + 8;
+    first_wake = 1'b1;
   endtask
 
   task automatic bring_up();
@@ -1452,8 +1525,7 @@ module cabac_tb;
       end
       wait_clk(300);
       job = add_job(slice, set_engine(slice), set_pipe(slice));
-      wake_engine = set_engine(slice);
-      wake_accept_cycle = -1;
+      arm_wake(set_engine(slice), WAKE_CYCLES);
       push_jobs(job, job + 1);
       wait_for_jobs(work_limit);
       woken++;
@@ -1610,6 +1682,109 @@ module cabac_tb;
     first_job = job_total;
     add_set_jobs();
     dma_mode = DMA_JOBS;
+    push_jobs(first_job, job_total);
+    wait_for_jobs(work_limit);
+    run_test_mode_pause();
+  endtask
+
+  // test_mode is raised in the middle of a CTB whose whole bitstream already sits in engine 0's
+  // prefetch window, the only memory in use there. With its enables held low the slice must not
+  // decode cleanly through the pause. rst_n and the init tables follow, as after a scan test.
+  task automatic run_test_mode_pause();
+    int job;
+    int unit_record;
+    int unit_length;
+    int trigger;
+    int key;
+    int first_job;
+    int base;
+    int count;
+    int start;
+    int paused_at;
+    logic [31:0] record;
+    load_set("test_mode");
+    watchdog_cycles = cycle + watchdog_cycles;
+    load_psets();
+
+    // longest unit
+    base = slice_field(0, F_FIRST_RECORD);
+    count = slice_field(0, F_RECORD_COUNT);
+    unit_record = -1;
+    unit_length = 0;
+    start = -1;
+    for (int index = 0; index < count; index++) begin
+      record = record_mem[base + index];
+      if (record[31:24] == REC_UNIT_START || record[31:24] == REC_SLICE_END) begin
+        if (start >= 0 && index - start > unit_length) begin
+          unit_record = start;
+          unit_length = index - start;
+        end
+        start = index;
+      end
+    end
+    trigger = unit_record + 32;
+    if (unit_record < 0 || unit_length < 32 + 3 * TEST_MODE_CYCLES) begin
+      fail($sformatf("test_mode set: the longest unit holds %0d records, too few for the pause", unit_length));
+    end
+    if (slice_field(0, F_BEAT_COUNT) > 24) begin
+      fail("test_mode set: slice 0 does not fit the prefetch window");
+    end
+
+    job = add_job(0, 0, 0);
+    key = 8 * job_pipe[job] + job_engine[job];
+    push_jobs(job, job + 1);
+    while (dma_head[0] < dma_tail[0] || pipe_index[key] < trigger || !pipe_active[key]) begin
+      @(posedge clk);
+      if (job_done[job] != 0) begin
+        fail("test_mode slice ended before the pause");
+      end
+    end
+
+    irq_handler_stop();
+    axil_drain();
+    checks_on = 1'b0;
+    pause_job = job;
+    pause_index = pipe_index[key];
+    paused_at = pause_index;
+    pause_records = slice_field(0, F_RECORD_COUNT);
+    pause_disturbed = 1'b0;
+    pause_watch = 1'b1;
+    test_mode_drive = 1'b1;
+    wait_clk(TEST_MODE_CYCLES);
+    test_mode_drive = 1'b0;
+    wait_clk(3 * TEST_MODE_CYCLES);
+
+    // the bits fetched before the pause still give clean records for a while, so only a long
+    // clean run shows a read during it
+    if (!pause_disturbed && pause_index - paused_at >= 2 * TEST_MODE_CYCLES) begin
+      fail($sformatf("slice decoded cleanly through %0d cycles of test_mode (records %0d to %0d of %0d), so a memory was read while test_mode was high",
+                     TEST_MODE_CYCLES, paused_at, pause_index, pause_records));
+    end
+    note($sformatf("test_mode pause from record %0d: %s at record %0d", paused_at,
+                   pause_disturbed ? "records departed" : "output stopped", pause_index));
+
+    // rst_n, then the init tables and parameter sets before the restart
+    rst_n_drive = 1'b0;
+    while (!clk_reset_window) begin
+      @(posedge clk);
+    end
+    pause_watch = 1'b0;
+    clear_scoreboard();
+    repeat (16) @(posedge axil_clk);
+    rst_n_drive = 1'b1;
+    while (clk_reset_window) begin
+      @(posedge clk);
+    end
+    checks_on = 1'b1;
+    load_init_table();
+    load_psets();
+    write_ok(REG_IRQ_STATUS, IRQ_ALL);
+    set_irq_enable(IRQ_ALL);
+    irq_seen = 32'h0;
+    irq_handler_on = 1'b1;
+    leave_drop_state();
+    first_job = job_total;
+    job = add_job(0, 0, 0);
     push_jobs(first_job, job_total);
     wait_for_jobs(work_limit);
   endtask
@@ -1831,6 +2006,42 @@ module cabac_tb;
     wait_for_jobs(work_limit);
     expect_overflow = 1'b1;
     expect_bad_tag = bad_tag_tested;
+    run_refused_wake();
+  endtask
+
+  // a dependent segment of another stream than engine 0's last slice, pushed once the engine's
+  // clock has stopped. it ends after the CTB address setup, so its only beat times the slice start.
+  task automatic run_refused_wake();
+    int last;
+    int refused;
+    int job;
+    logic [31:0] desc0;
+    last = -1;
+    for (int index = 0; index < job_total; index++) begin
+      if (job_engine[index] == 0) begin
+        last = index;
+      end
+    end
+    refused = -1;
+    for (int slice = 0; slice < set_slices && refused < 0; slice++) begin
+      desc0 = slice_field(slice, F_DESC0);
+      if (desc0[15] && slice_error_code(slice) == ERR_DEPENDENT_ORDER
+          && (last < 0 || desc0[12:7] != job_desc0[last][12:7])) begin
+        refused = slice;
+      end
+    end
+    if (refused < 0) begin
+      fail("errors set has no dependent segment to refuse on engine 0");
+    end
+    wait_clk(300);
+    job = add_job(refused, 0, 0);
+    arm_wake(0, WAKE_CYCLES);
+    push_jobs(job, job + 1);
+    wait_for_jobs(work_limit);
+    if (job_end_cycle[job] - wake_ready_cycle != REFUSED_BEAT_CYCLES) begin
+      fail($sformatf("%s: its beat left %0d cycles after bs_in_ready[0] rose, expected exactly %0d", job_name(job),
+                     job_end_cycle[job] - wake_ready_cycle, REFUSED_BEAT_CYCLES));
+    end
   endtask
 
   // every engine starts a slice while its bitstream is held back
@@ -2252,7 +2463,16 @@ module cabac_tb;
     dma_gap = 0;
     rdata_armed = 1'b0;
     wake_engine = -1;
+    wake_expected = 0;
     wake_accept_cycle = -1;
+    wake_ready_cycle = -1;
+    first_wake = 1'b0;
+    test_mode_drive = 1'b0;
+    pause_watch = 1'b0;
+    pause_disturbed = 1'b0;
+    pause_job = -1;
+    pause_index = 0;
+    pause_records = 0;
     expect_overflow = 1'b0;
     expect_bad_tag = 1'b0;
     test_mode = 1'b0;
