@@ -682,3 +682,36 @@ signoff:
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# the same checks in groups, for a machine on which a whole run of the command outgrows memory:
+# the main group of each level writes the default folder, which the own checks and the top's
+# levels check read, and records its figures; the others get folders of their own. The engine's
+# rtl check is left out, since it does not end within 47 GB (signoff/pending)
+comma := ,
+SIGNOFF_MAIN_CHECKS := lock,design,size,equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners
+SIGNOFF_MAIN_CHECKS := $(SIGNOFF_MAIN_CHECKS),parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+SIGNOFF_GROUP_OUT := build/signoff_groups
+
+.PHONY: signoff-groups signoff-groups-engine signoff-groups-top
+signoff-groups: signoff-groups-engine signoff-groups-top
+
+# level, group name, checks, cores
+define signoff_group
+.PHONY: signoff-$(1)-$(2)
+signoff-groups-$(1): signoff-$(1)-$(2)
+signoff-$(1)-$(2):
+	signoff run signoff/$$(call level_name,$(1)).toml --only $(3) -j $(4) --record \
+	  $$(if $$(filter main,$(2)),,--out $(SIGNOFF_GROUP_OUT)/$(1)_$(2))
+endef
+level_name = $(if $(filter engine,$(1)),$(ENGINE),$(TOP))
+$(eval $(call signoff_group,engine,main,$(SIGNOFF_MAIN_CHECKS),4))
+$(eval $(call signoff_group,engine,drc,drc,2))
+$(eval $(call signoff_group,engine,bench,bench$(comma)coverage,2))
+$(eval $(call signoff_group,engine,mutants,mutants,2))
+$(eval $(call signoff_group,engine,gatesim,gatesim,3))
+$(eval $(call signoff_group,top,main,bench$(comma)coverage$(comma)$(SIGNOFF_MAIN_CHECKS),4))
+$(eval $(call signoff_group,top,rtl,rtl,2))
+$(eval $(call signoff_group,top,drc,drc,4))
+$(eval $(call signoff_group,top,mutants,mutants,1))
+$(eval $(call signoff_group,top,gatesim,gatesim,3))
+
