@@ -96,7 +96,7 @@ pdngen
 check_supplies $block
 
 # bumps
-# each rail is fed at M9 pins on every second strap of its own, 50 um apart along it, and the
+# each rail is fed at M9 pins on its straps one bump pitch apart, 50 um apart along them, and the
 # ground grid stands half a pitch off the supply grid
 set tech [ord::get_db_tech]
 set m9 [$tech findLayer M9]
@@ -118,7 +118,17 @@ foreach {net_name row_offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2.0}]] {
   }
   set straps [lsort -integer -index 0 -unique $straps]
   set half [expr {round($bump_length * $dbu / 2.0)}]
-  foreach strap [lmap {a b} $straps {set a}] {
+  set bump_step [expr {round($bump_pitch * $dbu)}]
+  set strap_step [expr {round($strap_m9_pitch * $dbu)}]
+  if {$net_name eq "VDD"} {
+    set bump_x [lindex $straps 0 0]
+  } else {
+    set bump_x [expr {$bump_x + $bump_step / 2}]
+  }
+  foreach strap $straps {
+    if {([lindex $strap 0] - $bump_x + $bump_step + $strap_step / 2) % $bump_step >= $strap_step} {
+      continue
+    }
     lassign $strap x0 x1 y0 y1
     for {set y [expr {$y0 + round(($bump_pitch / 2.0 + $row_offset) * $dbu)}]} {$y + $half <= $y1} \
         {incr y [expr {round($bump_pitch * $dbu)}]} {
