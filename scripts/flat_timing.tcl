@@ -110,9 +110,11 @@ foreach line [split $annotation \n] {
     set pin [get_pins -quiet [string trim $line]]
     if {$pin eq ""} { set pin [get_ports -quiet [string trim $line]] }
     if {$pin eq ""} { fail "parasitics: no pin [string trim $line] of the annotation report" }
+    # a driver without a net, such as an unused output of a cell, counts as an open driver
+    set net [get_nets -quiet -of_objects $pin]
     if {$section eq "partial"} {
       lappend partial [get_full_name $pin]
-    } elseif {[llength [sta::net_load_pins [get_nets -of_objects $pin]]]} {
+    } elseif {$net ne "" && [llength [sta::net_load_pins $net]]} {
       lappend unannotated [get_full_name $pin]
     } else {
       incr open_drivers
