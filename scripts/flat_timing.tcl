@@ -114,7 +114,7 @@ foreach line [split $annotation \n] {
     set net [get_nets -quiet -of_objects $pin]
     if {$section eq "partial"} {
       lappend partial [get_full_name $pin]
-    } elseif {$net ne "" && [llength [sta::net_load_pins $net]]} {
+    } elseif {$net ni {"" NULL} && [llength [sta::net_load_pins $net]]} {
       lappend unannotated [get_full_name $pin]
     } else {
       incr open_drivers
