@@ -2007,6 +2007,7 @@ module cabac_tb;
     expect_overflow = 1'b1;
     expect_bad_tag = bad_tag_tested;
     run_refused_wake();
+    run_late_error_input();
   endtask
 
   // a dependent segment of another stream than engine 0's last slice, pushed once the engine's
@@ -2041,6 +2042,48 @@ module cabac_tb;
     if (job_end_cycle[job] - wake_ready_cycle != REFUSED_BEAT_CYCLES) begin
       fail($sformatf("%s: its beat left %0d cycles after bs_in_ready[0] rose, expected exactly %0d", job_name(job),
                      job_end_cycle[job] - wake_ready_cycle, REFUSED_BEAT_CYCLES));
+    end
+  endtask
+
+  // an unsupported slice is refused before its first bit, so it can end before any of its beats
+  // arrive. each one is pushed with a replay behind it on its engine and that engine's bitstream
+  // held back, so the replay decodes only if the late beats of the refused slice are discarded.
+  task automatic run_late_error_input();
+    int replay;
+    int first_job;
+    int job;
+    int engine;
+    int count;
+    replay = -1;
+    for (int slice = 0; slice < set_slices && replay < 0; slice++) begin
+      if (slice_replayable(slice)) begin
+        replay = slice;
+      end
+    end
+    if (replay < 0) begin
+      fail("errors set has no slice to replay behind an unsupported one");
+    end
+    count = 0;
+    for (int slice = 0; slice < set_slices; slice++) begin
+      if (slice_error_code(slice) != ERR_UNSUPPORTED) begin
+        continue;
+      end
+      engine = set_engine(slice);
+      first_job = job_total;
+      job = add_job(slice, engine, set_pipe(slice));
+      job = add_job(replay, engine, set_pipe(replay));
+      dma_held[engine] = 1'b1;
+      push_jobs(first_job, job_total);
+      wait_clk(600);
+      if (job_done[first_job] != 0) begin
+        note($sformatf("%s ended with its bitstream held back", job_name(first_job)));
+      end
+      dma_held[engine] = 1'b0;
+      wait_for_jobs(work_limit);
+      count++;
+    end
+    if (count == 0) begin
+      fail("errors set has no unsupported slice to hold back");
     end
   endtask
 
