@@ -611,6 +611,25 @@ doc/images/top_placed.png: $(TOP_DIR)/4_place.odb $(ENGINE_DIR)/abstract/$(ENGIN
 	  $(IMAGE_RUN) > $(TOP_DIR)/top_placed_image.log 2>&1
 	convert $(TOP_DIR)/top_placed.png -resize 800x $@
 
+# pictures of the final GDS of each level, the top's with the engines' drawn layout. Each layer
+# goes with its brightness, bottom first, and the straps of the listed layers are drawn bright.
+# To draw layouts as they stand, without remaking them, pass -o with both GDS paths
+.PHONY: gds-images
+gds-images: $(CHECKS_DIR)/images/$(ENGINE)_gds.png $(CHECKS_DIR)/images/$(TOP)_gds.png
+
+GDS_IMAGE = klayout -zz -r scripts/gds_image.py -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd lefs="$(MACRO_LEF)"
+GDS_IMAGE_FAINT := BOUNDARY:-220 M1:-220 M2:-220 M3:-190 M4:-190 M5:-170 M6:-170
+
+$(CHECKS_DIR)/images/$(ENGINE)_gds.png: $(ENGINE_DIR)/6_final.gds scripts/gds_image.py
+	@mkdir -p $(@D)
+	$(GDS_IMAGE) -rd gds=$< -rd out=$@ -rd layers="$(GDS_IMAGE_FAINT)" -rd straps="M5 M6" \
+	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+$(CHECKS_DIR)/images/$(TOP)_gds.png: $(TOP_DIR)/6_final.gds scripts/gds_image.py
+	@mkdir -p $(@D)
+	$(GDS_IMAGE) -rd gds=$< -rd out=$@ -rd layers="$(GDS_IMAGE_FAINT) M7:-150 M8:-90 M9:-60" -rd straps= \
+	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
 # ci, on every landing, with the sign-off benches beside the flow
 .PHONY: ci ci-bench ci-flow
 ci: signoff-lock check-floorplan-bad
