@@ -39,6 +39,21 @@ IR_TOP_REPORT ?= build/signoff/$(TOP)/report.json
 ir-restate:
 	$(PYTHON) scripts/ir_restate.py --engine $(IR_ENGINE_REPORT) --top $(IR_TOP_REPORT)
 
+# drop maps of both rails of both levels, from the ir check's pin voltages of the same runs
+IR_ENGINE_DIR ?= $(dir $(IR_ENGINE_REPORT))ir
+IR_TOP_DIR ?= $(dir $(IR_TOP_REPORT))ir
+IR_MAP_DIR ?= build/checks/ir
+IR_RAILS := VDD VSS
+
+.PHONY: ir-maps ir-maps-bad
+ir-maps:
+	for rail in $(IR_RAILS); do \
+	  $(PYTHON) scripts/ir_map.py $(IR_ENGINE_DIR)/$$rail.voltage.csv --def $(ENGINE_DIR)/6_final.def \
+	    --out $(IR_MAP_DIR)/$(ENGINE)_$$rail.png || exit 1; \
+	  $(PYTHON) scripts/ir_map.py $(IR_TOP_DIR)/$$rail.voltage.csv --def $(TOP_DIR)/6_final.def \
+	    --out $(IR_MAP_DIR)/$(TOP)_$$rail.png || exit 1; \
+	done
+
 # cell mix of both levels from their final DEF, and the engine's utilization at the start of placement
 CELL_MIX_ENGINE_DEF ?= $(ENGINE_DIR)/6_final.def
 CELL_MIX_ENGINE_START ?= $(ENGINE_DIR)/3_scan.def
@@ -82,6 +97,12 @@ ir-restate-bad:
 	  "VDD         0.3500   2.1000   2.4500    3.0625  FAIL")
 	$(call fails_for,ir_missing,$(PYTHON) scripts/ir_restate.py --engine $(POWER_BAD)/ir/engine.json \
 	  --top $(POWER_BAD)/ir/top_missing.json,"no drop measured on VSS")
+
+ir-maps-bad:
+	$(call fails_for,ir_map_column,$(PYTHON) scripts/ir_map.py $(POWER_BAD)/ir/VDD.voltage.csv \
+	  --out $(POWER_BAD_OUT)/ir_map_column.png,"FAIL  $(POWER_BAD)/ir/VDD.voltage.csv: no column Voltage")
+	$(call fails_for,ir_map_rows,$(PYTHON) scripts/ir_map.py $(POWER_BAD)/ir/VSS.voltage.csv \
+	  --out $(POWER_BAD_OUT)/ir_map_rows.png,"FAIL  $(POWER_BAD)/ir/VSS.voltage.csv: no rows")
 
 cell-mix-bad:
 	$(call fails_for,cell_mix_top,$(PYTHON) scripts/cell_mix.py --level top --def $(POWER_BAD)/floorplan/top.def \
