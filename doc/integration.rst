@@ -546,8 +546,8 @@ The SRAM figures are estimates. The memories have a typical view only, and that 
 internal power on the memory's clock pins in every cycle in which the engine's gated clock runs,
 whatever the enables do. On top of it each instance gets the specification's estimate scaled by the
 highest enable duty of its type in the full-load run (Pilchuck-CABAC specification, Power and
-clock distribution). The duties were counted at commit ``122642b`` and not counted again on the RTL
-of run 7.
+clock distribution). The duties were counted on the RTL and bench of run 7 (``make memory-duty``),
+and equal those counted before.
 
 .. list-table:: SRAM figures per instance at full load (mW, TT), engine 0 of run 7
    :header-rows: 1
@@ -701,11 +701,11 @@ Timing from the views
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-timing`` times the top twice from the hand-off views, once with the six engines as
-their Liberty models and once flat with the engines' netlists and parasitics. Each corner runs in a
-session of its own, setup at SS and hold at FF. It was run on the final layouts of commit
-``04c4285`` and has not been run on those of run 7, whose flat timing is given in `Port timing`_.
+their Liberty models and once flat with the engines' netlists and parasitics, in the timer (OpenSTA).
+Each corner runs in a session of its own, setup at SS and hold at FF. The figures are those of the
+final layouts of run 7.
 
-.. list-table:: Worst slack in the functional mode, final layouts of commit ``04c4285``
+.. list-table:: Worst slack in the functional mode, run 7
    :header-rows: 1
 
    * - Paths
@@ -713,43 +713,45 @@ session of its own, setup at SS and hold at FF. It was run on the final layouts 
      - Flat (ps)
      - Worst path
    * - all, setup at SS
-     - +65.8
+     - +81.0
      - +34.7
-     - models ``u_regs.ack_toggle_q`` to ``u_axil_slave.rdata_q[9]``, flat inside ``g_engine[0]``
+     - models ``bs_in_engine[0]`` to ``u_inbound.beat_valid_q``, flat inside ``g_engine[0]``
        (``u_cu.state_q[218]`` to ``u_residual.state_q[358]``)
    * - the top's own, setup at SS
-     - +65.8
-     - +65.8
-     - ``u_regs.ack_toggle_q`` to ``u_axil_slave.rdata_q[9]``
-   * - across an engine boundary, setup at SS
-     - +95.5
-     - +95.6
-     - ``g_engine[3]`` ``scan_out[5]`` to ``g_engine[4]`` ``scan_in[5]``
+     - +81.0
+     - +81.0
+     - ``bs_in_engine[0]`` to ``u_inbound.beat_valid_q``
+   * - into an engine, setup at SS
+     - +119.1
+     - +119.7
+     - ``g_engine[3]`` scan out to ``g_engine[4]`` scan in, chain 5
+   * - out of an engine, setup at SS
+     - +113.2
+     - +113.8
+     - ``g_engine[4]`` ``desc_ready`` to ``u_dispatcher.desc_data_q[15]``
    * - all, hold at FF
-     - +10.1
+     - +10.3
      - +8.0
-     - models ``u_queue.pick_q[29]`` to ``u_inbound.recent_q[34]/SI``, flat inside
+     - models ``u_xbar.intake_beat_q[68]`` to ``u_xbar.intake_beat_q[45]/SI``, flat inside
        ``g_engine[1]`` (``tskip_q`` to ``u_slice_control.ps1[29]/SI``)
    * - the top's own, hold at FF
-     - +10.1
-     - +10.1
-     - ``u_queue.pick_q[29]`` to ``u_inbound.recent_q[34]/SI``
+     - +10.3
+     - +10.3
+     - ``u_xbar.intake_beat_q[68]`` to ``u_xbar.intake_beat_q[45]/SI``
    * - into an engine, hold at FF
-     - +54.1
-     - +54.1
+     - +57.6
+     - +57.6
      - ``u_inbound.engine_data_q[126]`` to ``g_engine[0]`` ``bs_in_data[126]``
    * - out of an engine, hold at FF
-     - +29.7
-     - +29.4
-     - models ``g_engine[3]`` ``se_out_data[8]`` to ``u_xbar.intake_beat_q[407]``, flat
-       ``g_engine[4]`` ``se_out_data[59]`` to ``u_xbar.intake_beat_q[591]``
+     - +30.0
+     - +29.9
+     - ``g_engine[2]`` ``se_out_data[64]`` to ``u_xbar.intake_beat_q[330]``
 
-The models agree with flat timing on the top's own paths, and within 0.3 ps across the engine
-boundaries, where the worst hold out of an engine is 0.3 ps more optimistic with the models. Paths
-inside the engines are not in the models. They are the worst of the flat run at both corners, and
-they agree within 0.2 ps with the engine's own final report (+34.9 ps of setup and +8.0 ps of
-hold). In the shift mode the models are 10.5 ps pessimistic on the scan paths between engines
-(+4,470.5 ps against +4,481.0 ps flat).
+The models agree with flat timing on the top's own paths, and within 0.6 ps across the engine
+boundaries. Paths inside the engines are not in the models, and they are the worst of the flat run
+at both corners. This timer reads the engine's worst setup path 9.2 ps below the project's flat
+timing script (+34.7 ps against +43.9 ps), which reads the same netlists and parasitics in the
+layout tool; hold agrees. The sign-off command gives +52.8 ps on the engine alone.
 
 Known limitations
 -----------------
@@ -784,7 +786,7 @@ Known limitations
    * - The SRAM macros are placeholders of the kit with no layout.
      - The GDS has empty cells at the 30 memories, which real macros must fill.
    * - SRAM power is an estimate. The macros have a typical view only, and the added power rests on
-       enable duties counted at commit ``122642b`` (see `Power`_). The memories are timed from the
+       enable duties of the full-load run (see `Power`_). The memories are timed from the
        same view with 10% derates in place of 5%.
      - SRAM power (94.1 mW of the block's 133.8 mW at full load), the IR figures that rest on it
        and the memories' timing are estimates.

@@ -270,8 +270,8 @@ in this record is therefore an estimate.
      - 1.3%
      - 0.011
 
-The duties were counted at commit ``122642b`` and were not counted again for run 7. The workload
-cases have not changed since, but the engine's RTL has (commits ``fd551d6`` and ``04c4285``).
+The duties were counted at commit ``122642b`` and again on the RTL and bench of run 7 (commit
+``40c3646``), which gave the same three figures.
 
 Not measured
 ------------
