@@ -129,3 +129,23 @@ routing. The record named in the last column gives the paths, the diagnosis and 
      - 0
      - 8,227
      - `closure of both levels <2026-12-21-closure-run-7.rst>`_
+   * - release 1.0
+     - ``cabac_engine``
+     - final, GDS, views
+     - +34.9
+     - 0
+     - +8.0
+     - none
+     - 0
+     - 7,311
+     - `release 1.0 run <2026-12-22-release-1.0.rst>`_
+   * - release 1.0
+     - ``cabac_top``, 6 engines
+     - final, GDS, views
+     - +83.1
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 8,227
+     - `release 1.0 run <2026-12-22-release-1.0.rst>`_
