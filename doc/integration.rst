@@ -761,11 +761,12 @@ Known limitations
 
    * - Item
      - What it means
-   * - ``cabac_engine:record``, ``cabac_top:record``
-     - No whole run of the sign-off command ends on the project's machine. Every whole run holds the
-       engine's rtl check, whose random runs take the command's own process past 44 GB of the 47 GB
-       (run 7). The group runs of run 7 recorded their figures, but the record check compares them
-       only in a whole run.
+   * - ``cabac_engine:record``
+     - No whole run of the engine ends on the project's machine. Every whole run of the engine holds
+       its rtl check, whose random runs take the command's own process past 44 GB of the 47 GB
+       (run 7) and to 49 GB with command 1.6d (release run). The engine's group runs recorded
+       their figures, but the record check compares them only in a whole run. The top's whole run
+       of the release run ended and recorded its figures.
    * - ``cabac_engine:rtl``
      - The engine's check of its RTL does not end. Its proof leaves 77 compare points to its last
        stage, proves 58 of them and finds combinational counterexamples for the other 19. The
@@ -774,9 +775,9 @@ Known limitations
        is proved equal to the synthesized one, and the rtl check of the top passes.
    * - ``cabac_top:levels``
      - The check that the top's levels are signed off stays open because the engine has no whole
-       run that ended, since its rtl check does not end. Every other check of the engine of run 7
-       passes in group runs, and the top counts each engine with the power of the engine's own
-       group run.
+       run that ended, since its rtl check does not end; it is the only open item of the top's
+       whole run of the release run. Every other check of the engine passes in group runs, and the
+       top counts each engine with the power of the engine's own group run.
 
 .. list-table:: Known weaknesses
    :header-rows: 1

@@ -8,10 +8,11 @@ Release 1.0 is the first release of Pilchuck-CABAC to chip integration. The bloc
 CABAC slice data of H.264 Main and High and HEVC Main and Main 10 streams in six hardened
 ``cabac_engine`` partitions under ``cabac_top``, in ASAP7 at 800 MHz. It is the design of commit
 ``8348778``, rebuilt and judged from a clean checkout in the release run (Runs, release 1.0 run),
-whose layouts are bit for bit those of run 7 (Runs, closure of both levels). The design is not signed off, because no whole run of the
-sign-off command ends on the machine that built it, and the engine's RTL proof does not end (see
-Open items below). Every other sign-off check of both levels passes in group runs from a clean
-checkout.
+whose layouts are bit for bit those of run 7 (Runs, closure of both levels). The design is not
+signed off, because the engine's RTL proof does not end on the machine that built it, and so no
+whole run of the engine ends (see Open items below). Every other check of the engine passes in
+group runs from a clean checkout, and the top's whole run ended with SIGNOFF OPEN, its one open item
+being its check of the engine's whole run.
 
 Contents
 ~~~~~~~~
@@ -99,9 +100,10 @@ These rows of the pending list stand in the release.
   compare points with combinational counterexamples, which it does not name, and its random runs
   then outgrow memory (four attempts, the last with command 1.6d in the release run, stopped by
   the kernel at 49 GB). ``make equiv`` proves the placed engine equal to its RTL instead.
-- ``cabac_engine:record`` and ``cabac_top:record``: no whole run ends, so the record check never
-  compares; the group runs wrote ``runs/signoff.csv``.
-- ``cabac_top:levels``: the engine has no whole run that ended.
+- ``cabac_engine:record``: no whole run of the engine ends, so its record check never compares;
+  its group runs wrote ``runs/signoff.csv``.
+- ``cabac_top:levels``: the engine has no whole run that ended; it is the only open item of the
+  top's whole run.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -124,7 +126,7 @@ Next release
 
 A next release would first take up the engine's RTL proof, by naming its 19 compare points on a
 machine with more memory or with a command that writes them before its random runs, and then
-whole sign-off runs of both levels on such a machine, which give the recorded figures and the
-top's check of its levels. After that come the weaknesses above that a test can close: the
+a whole sign-off run of the engine on such a machine, which gives the engine's recorded figures
+and closes the top's check of its levels. After that come the weaknesses above that a test can close: the
 exact latency of normal HEVC slices, a mutant-model proof of the top's survivors, and an ATPG
 pattern set with its fault coverage.

@@ -3,9 +3,10 @@ Release 1.0 run
 
 The release run rebuilds both levels from a clean checkout of commit ``8348778`` with an empty
 build folder on a new machine, and judges them with the sign-off command (1.6d) and the project's
-own checks. It takes the place of ``make signoff``, whose whole runs of the command cannot end on
+own checks. It takes the place of ``make signoff``, whose whole run of the engine cannot end on
 this machine (below): the flow ran as ``make engine-final top-final handoff THREADS=4``, the sign-off
-checks as the groups of ``make signoff-groups``, and the own checks as ``make -k own-checks``.
+checks as the groups of ``make signoff-groups``, the own checks as ``make -k own-checks``, and then
+the top alone as a whole run of the command.
 
 Layouts
 -------
@@ -36,8 +37,8 @@ The engine's rtl check ran alone first, with sign-off command 1.6d, ``--only rtl
 Its proof handed ABC the same 77-point miter as in run 7, and ABC again left 19 points with
 combinational counterexamples, 9 minutes in. The random runs then took the command's own process
 from 12 to 49 GB, and the kernel stopped it 19 minutes in, before it wrote ``points.txt``. It is
-the fourth attempt, and the ``tool:`` row stays. Since every whole run holds this check, no whole
-run was started.
+the fourth attempt, and the ``tool:`` row stays. Since every whole run of the engine holds this
+check, no whole run of the engine was started.
 
 Sign-off groups
 ---------------
@@ -114,6 +115,33 @@ Excerpts of the reports (``build/signoff/NAME/report.json``):
    lvs shorts, opens    0 shorts; 0 of 51830 nets open
    drc                  3 of 3 items passed; 258 rules on 314 of 1568 windows
 
+The top's whole run
+-------------------
+
+Once the groups had passed, ``signoff run signoff/cabac_top.toml -j 4 --record`` ran whole in the
+same clean checkout (commit ``2d6b605``, whose changes from ``8348778`` are documents and manifests),
+into the default folder, where the engine's main group had left its report. CI's last mutant proofs
+ran beside it for its first 35 minutes.
+
+.. code-block:: text
+
+   SIGNOFF OPEN cabac_top (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, faults, record
+   OPEN  levels   fail cabac_engine: build/signoff/cabac_engine/report.json says PARTIAL [open: tool: ...]
+   PASS  mutants  2 of 2 items passed, 4684 s
+           note: survivors were not tried for differences that no output uses: yosys exited with -9 ...
+   PASS  drc      3 of 3 items passed, 5571 s
+   N/A   record   17 figures were written to runs/signoff.csv, not compared
+
+It took 1 h 33 min (5,579 s). Its largest process, a model build of the mutant check, reached
+27.4 GB, and the machine's used memory reached 47.3 GB 18 minutes in, when the mutant check built
+its two models of the whole top side by side; the kernel stopped one of them, and the check went on
+without its own proof of the survivors, as it says. Every other check passed with the figures of the
+group runs (setup +79.6 ps at SS, hold +9.9 ps at FF, drop 1.7369% and 1.7703%, power 133.76 mW),
+and the figures it recorded equal those already in ``runs/signoff.csv``. ``levels`` stays open
+because the engine's report in the default folder is a group run's, which is all the engine can
+have while its rtl check does not end; the ``cabac_top:record`` row of the pending list is removed,
+since a whole run of the top has now ended and recorded its figures.
+
 Own checks
 ----------
 
@@ -149,5 +177,5 @@ Own checks
        and the top's 28.8 ps, flat the engines' 53,208 flops lie within -21.0 to +20.7 ps of the
        top flops' mean latency, and ``axil_clk`` arrives 3.9 ps after ``clk``
 
-Every figure in the README's table of targets equals this run's. Not run: a whole run of either
-level (``make signoff``), and the engine's rtl check to its end.
+Every figure in the README's table of targets equals this run's. Not run: a whole run of the
+engine (so ``make signoff`` as a whole), and the engine's rtl check to its end.
