@@ -714,13 +714,14 @@ SIGNOFF_GROUP_OUT := build/signoff_groups
 .PHONY: signoff-groups signoff-groups-engine signoff-groups-top
 signoff-groups: signoff-groups-engine signoff-groups-top
 
-# level, group name, checks, cores
+# level, group name, checks, cores. Only the groups that give figures (main and bench) record
+# them: a group that gives none would leave the record check with nothing to write
 define signoff_group
 .PHONY: signoff-$(1)-$(2)
 signoff-groups-$(1): signoff-$(1)-$(2)
 signoff-$(1)-$(2):
-	signoff run signoff/$$(call level_name,$(1)).toml --only $(3) -j $(4) --record \
-	  $$(if $$(filter main,$(2)),,--out $(SIGNOFF_GROUP_OUT)/$(1)_$(2))
+	signoff run signoff/$$(call level_name,$(1)).toml --only $(3) -j $(4) \
+	  $$(if $$(filter main bench,$(2)),--record) $$(if $$(filter main,$(2)),,--out $(SIGNOFF_GROUP_OUT)/$(1)_$(2))
 endef
 level_name = $(if $(filter engine,$(1)),$(ENGINE),$(TOP))
 $(eval $(call signoff_group,engine,main,$(SIGNOFF_MAIN_CHECKS),4))
