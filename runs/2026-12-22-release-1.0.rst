@@ -33,7 +33,8 @@ ones (the ``rebuilt`` check). The manifests in ``views/`` now name this run's co
 The engine's rtl check, tried again
 -----------------------------------
 
-The engine's rtl check ran alone first, with sign-off command 1.6d, ``--only rtl`` and ``-j 4``.
+The engine's rtl check ran first, with sign-off command 1.6d, ``--only rtl`` and ``-j 4``; the
+engine's drc and bench groups (about 2 GB together) joined it in its fifth minute.
 Its proof handed ABC the same 77-point miter as in run 7, and ABC again left 19 points with
 combinational counterexamples, 9 minutes in. The random runs then took the command's own process
 from 12 to 49 GB, and the kernel stopped it 19 minutes in, before it wrote ``points.txt``. It is
@@ -43,7 +44,9 @@ check, no whole run of the engine was started.
 Sign-off groups
 ---------------
 
-Each group ran with ``--record`` (``runs/signoff.csv`` holds their figures); the main groups wrote
+Each group ran with ``--record``, and the figures written equal those that ``runs/signoff.csv``
+already held, so the file is unchanged (the groups that give no figure now run without it,
+commit ``889810b``); the main groups wrote
 the default folders, the others folders of their own. Up to four groups ran side by side, and the
 machine's used memory peaked at 29.7 GB while the main groups ran, and at 37.9 GB when the top's
 mutant check built its models (sampled every 15 s).
