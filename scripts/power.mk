@@ -87,6 +87,9 @@ power-share-bad:
 	$(call fails_for,shares_window,$(PYTHON) scripts/power_share.py --engines 6 \
 	  $(foreach level,ENGINE TOP,$(foreach run,$(POWER_SHARE_RUNS),--report $(level):$(run)=$(POWER_BAD)/shares/$(level)_$(run)$(if $(filter ENGINE:idle,$(level):$(run)),_run).json)),\
 	  "FAIL  ENGINE idle: the power check measured test=workload")
+	$(call fails_for,shares_corner,$(PYTHON) scripts/power_share.py --engines 6 \
+	  $(foreach level,ENGINE TOP,$(foreach run,$(POWER_SHARE_RUNS),--report $(level):$(run)=$(POWER_BAD)/shares/$(level)_$(run)$(if $(filter TOP:workload,$(level):$(run)),_typical).json)),\
+	  "FAIL  TOP workload: the power check ran at corner TT")
 
 idle-memories-bad:
 	$(call fails_for,idle_memories,$(PYTHON) scripts/idle_memories.py $(POWER_BAD)/idle_memories.log --engines 1,\

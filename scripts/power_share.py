@@ -10,7 +10,8 @@ measures the engine at instance 0 of the top's bench, so each copy is counted as
   two busy   top(two_busy) + 2 * engine(two_busy)          engines 0 and 1 decode
                            + (N - 2) * engine(idle)        the others have no slice, as in idle
 
-Standard-cell power is the check's total less its macro and pad power.
+Standard-cell power is the check's total less its macro and pad power. Every report must come from
+the slow corner, at which the specification sets its targets.
 """
 
 import argparse
@@ -18,6 +19,7 @@ import json
 import re
 import sys
 
+CORNER = "SS"
 IDLE_SHARE_PCT = 15.0
 TWO_BUSY_SHARE_PCT = 45.0
 RUNS = ("idle", "two_busy", "workload")
@@ -52,6 +54,8 @@ def cell_power(label, run, path):
         raise Failed(f"{where}: no total item naming the run")
     if found.group(1) != f"test={run}":
         raise Failed(f"{where}: the power check measured {found.group(1)}")
+    if found.group(3) != CORNER:
+        raise Failed(f"{where}: the power check ran at corner {found.group(3)}, not {CORNER}")
     figures = check.get("figures", {})
     total = figure(figures, "power_mw", where)
     macro = figure(figures, "macro_power_mw", where)

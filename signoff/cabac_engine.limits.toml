@@ -2,6 +2,10 @@ kind = "block"
 kit = "asap7"
 cells = 46000
 
+# power, its shares and the static drop are judged at the slow corner, as every target
+[power]
+corner = "SS"
+
 [limits]
 ir_drop_pct = 0.4
 
