@@ -153,7 +153,7 @@ presented beat whose ready bit is low, by changing ``bs_in_engine`` and ``bs_in_
 A ready bit is high only while all of these hold:
 
 * its engine has a queued or running slice,
-* the engine's clock has been seen running after its grant,
+* the engine's clock has been seen running after it was woken for the slice,
 * the engine has room for the beats in flight.
 
 The first beat of a slice carries ``bs_in_first``. It holds the first byte of slice data at the byte
@@ -180,7 +180,8 @@ Requests that meet on the port have these outcomes:
        ``BAD_TAG_COUNT``. ``IRQ_STATUS.bad_tag`` is set.
    * - Beats after ``rst_n`` (drop state)
      - Every ready bit is high and every beat is accepted and dropped, until software writes
-       ``CTRL.restart``. Software must stop and drain the DMA first.
+       ``CTRL.restart``. Software must stop and drain the DMA first. Beats tagged at or above
+       ``NUM_ENGINES`` are not counted in ``BAD_TAG_COUNT`` and do not set ``IRQ_STATUS.bad_tag``.
    * - Two engines' beats
      - The DMA chooses. Each engine's beats must arrive in stream order.
 
@@ -218,8 +219,9 @@ There is one record for every syntax element of the slice data, in decoding orde
 as in ITU-T H.264 clause 7.3.4 and 7.3.5 and ITU-T H.265 clause 7.3.8, with the value after
 de-binarization. These groups of HEVC elements give one record each:
 
-* ``last_sig_coeff_x_prefix`` and ``last_sig_coeff_x_suffix`` give LAST_X, the value of
-  LastSignificantCoeffX, and the same for LAST_Y.
+* ``last_sig_coeff_x_prefix`` and ``last_sig_coeff_x_suffix`` give LAST_X, and the y elements give
+  LAST_Y. Each holds the value that its elements code, before the swap of LastSignificantCoeffX and
+  LastSignificantCoeffY for scanIdx 2 in ITU-T H.265 clause 7.4.9.11.
 * The elements of one ``mvd_coding`` give MVD_X and MVD_Y with the signed differences.
 * ``cu_qp_delta_abs`` and ``cu_qp_delta_sign_flag`` give CU_QP_DELTA with CuQpDeltaVal.
 * The ``coeff_sign_flag`` bins of one sub-block give COEFF_SIGNS. Its value holds the count in bits
@@ -414,7 +416,11 @@ Errors
        last macroblock or CTB.
    * - 3
      - unsupported
-     - A descriptor or parameter-set field lies outside the supported set (see `Parameter sets`_).
+     - A descriptor or parameter-set field lies outside the supported set (see `Parameter sets`_)
+       or outside the range that ITU-T H.264 or H.265 allows (for example H.264 ``cabac_init_idc``
+       3, SliceQPY out of range, a first macroblock or ``slice_segment_address`` beyond the
+       picture, ``num_ref_idx_lX_active_minus1`` above 15 for H.264 or 14 for HEVC, or a PCM sample
+       depth above the bit depth).
    * - 4
      - dependent order
      - A dependent slice segment does not follow a segment of the same stream on the same engine,
@@ -425,13 +431,29 @@ including the beat with ``bs_in_last``, sends SLICE_END with the code in a beat 
 and starts its next slice. ``IRQ_STATUS`` gets the engine's error bit and its done bit, and
 ``ENG_ERRORS`` and ``ENG_LAST_ERROR`` record the error.
 
+On error 1 every element completed before the missing bit has its record, and the element whose
+decoding needs that bit, including the renormalization of its last bin, has none. A unit that is cut
+off before its first element completes, also during the engine start, may or may not have its
+UNIT_START. ``ENG_BINS`` counts every bin whose decoding completed, those of the element in progress
+included.
+
+When a slice runs past the picture (error 2), the H.264 ``end_of_slice_flag`` of 0 at the last
+macroblock has its record before SLICE_END, and the HEVC ``end_of_slice_segment_flag`` of 0 at the
+last CTB has none.
+
+An element that is certain to lie outside its range before its last bin may end the slice at any of
+its bins. ``ENG_BINS`` then counts some or all of its bins, and input that ends inside the element
+gives error 1 or 2.
+
 Registers
 ---------
 
 The AXI4-Lite slave takes one access at a time. When a read and a write are presented in the same
 cycle, the write is taken first. Addresses are byte addresses of 32-bit words. A read of an unmapped
-address returns 0 with OKAY, and a write to one is ignored with OKAY. A write changes only the bytes
-whose strobe is set. A write to DESC_PUSH or INIT_WRITE acts whatever its strobes.
+address returns 0 with OKAY, and a write to one or to an RO register is ignored with OKAY. DESC_PUSH
+and INIT_WRITE read 0, and so do the bits outside a register's fields, except in DESC0 to DESC2 and
+the PSET words, which keep all 32 bits as written. A write changes only the bytes whose strobe is
+set. A write to DESC_PUSH or INIT_WRITE acts whatever its strobes.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +473,9 @@ whose strobe is set. A write to DESC_PUSH or INIT_WRITE acts whatever its strobe
    * - 0x008
      - CTRL
      - RW
-     - [0] enable: the dispatcher may issue slices. [1] restart: writing 1 leaves the drop state,
-       reads 0.
+     - [0] enable: the dispatcher may issue slices. Enable holds back only the issue. A queued slice
+       wakes its engine and opens its ready bit whatever enable is, so beats can be taken while
+       enable is 0. [1] restart: writing 1 leaves the drop state, reads 0.
    * - 0x00C
      - STATUS
      - RO
@@ -498,7 +521,7 @@ whose strobe is set. A write to DESC_PUSH or INIT_WRITE acts whatever its strobe
    * - 0x104 + 0x10e
      - ENG_SLICES
      - RO
-     - Slices completed by engine ``e``
+     - Slices ended by engine ``e``, with or without an error
    * - 0x108 + 0x10e
      - ENG_ERRORS
      - RO
@@ -535,7 +558,8 @@ Requests that meet on one register or resource have these outcomes:
      - The write answers SLVERR and the push is dropped.
    * - INIT_WRITE while slices are queued or running
      - The init word waits until no engine has a slice loaded or running, then goes to every engine.
-       Slices pushed after it wait behind it.
+       Every slice that no engine has loaded yet, whether pushed before or after the INIT_WRITE,
+       waits behind the word and decodes with it.
    * - A parameter set written while a queued, loaded or running slice names it
      - The write answers SLVERR and is dropped. ``STATUS.set in use`` shows which sets are named.
    * - IRQ_STATUS write and a new event on the same bit in the same cycle
@@ -591,7 +615,8 @@ Descriptors
      - ``num_ref_idx_l0_active_minus1``, ``num_ref_idx_l1_active_minus1``
    * - 
      - [28:26]
-     - MaxNumMergeCand (1 to 5)
+     - MaxNumMergeCand, checked for HEVC P and B slices only (error 3 outside 1 to 5) and ignored
+       otherwise
    * - DESC2
      - [23:0]
      - slice tag, returned in SLICE_START
@@ -614,7 +639,8 @@ Parameter sets
      - codec: 0 H.264, 1 HEVC
    * - 
      - [13:1], [26:14]
-     - picture width and height in luma samples (at most 4096)
+     - picture width and height in luma samples (at most 4096), for H.264 rounded up to whole
+       macroblocks
    * - 
      - [28:27]
      - ``chroma_format_idc`` (1 only)

@@ -243,10 +243,10 @@ PicWidthInCtbsY, the tile that holds the CTB, 9 steps that multiply out the firs
 tile row, and the flags. A dependent segment refused for its order (error 4) ends when the setup is
 done, without a bin, so its timing shows the slice start alone. Pushed to idle engine 0 for pipe 0,
 with the pipe ready and the other engines idle, its only beat (SLICE_START and SLICE_END) is taken at
-the 83rd ``clk`` edge after ``bs_in_ready[0]`` is first sampled high. The dispatcher starts the
-twelve descriptor words in that cycle, and the 83 cycles hold them, the initialization of the
-segment's context set, the address setup and the way through the packer, the crossbar and the pipe
-port.
+the 83rd (84th with eight engines) ``clk`` edge after ``bs_in_ready[0]`` is first sampled high. The
+dispatcher starts the twelve descriptor words in that cycle, and these cycles hold them, the
+initialization of the segment's context set, the address setup and the way through the packer, the
+crossbar and the pipe port.
 
 The reference model (``model/schedule.py``) applies this schedule to the bins of the mixed workload
 and predicts the throughput before the RTL exists. The figure measured on the RTL must agree within
@@ -366,15 +366,15 @@ The clock-running status is the enable flip-flop ANDed with a flag that every ga
 it. The top registers the status beside the engine and raises the engine's ready bit one cycle
 later, three cycles after the grant. For a DESC_PUSH write to an idle engine, with the queue empty
 and the dispatcher idle, ``bs_in_ready`` of that engine is first sampled high at the 12th ``clk``
-edge after the edge that completes the write's AXI4-Lite handshake.
+edge after the edge that completes the later of the write's AW and W handshakes.
 
 When the enable falls, the registered status keeps the gate open for one more edge, and that edge
 clears the flag. An enable that is high for one cycle only leaves the flag set, because the gate
 closes before a second edge. Every engine's enable does this when the block leaves the drop state,
 because the ready bits, all high in that state, count as activity for one cycle after it. At the
 engine's next wake the status then rises with the enable flip-flop, a cycle before the first gated
-edge, and the ready bit is first sampled high at the 11th edge after the handshake. The top acts on
-the status only in the cycle after it registers it, by which time the gated clock runs.
+edge, and the ready bit is first sampled high at the 11th edge after the later handshake. The top
+acts on the status only in the cycle after it registers it, by which time the gated clock runs.
 
 Clock gates of the top
 ~~~~~~~~~~~~~~~~~~~~~~
