@@ -443,7 +443,8 @@ last CTB has none.
 
 An element that is certain to lie outside its range before its last bin may end the slice at any of
 its bins. ``ENG_BINS`` then counts some or all of its bins, and input that ends inside the element
-gives error 1 or 2.
+gives error 1 or 2. An HEVC coefficient level is checked a cycle after its last bin, so after one
+out of range ``ENG_BINS`` may also count the bin that follows it.
 
 Registers
 ---------

@@ -21,10 +21,11 @@ class EngineState:
 
 
 class Result:
-    def __init__(self, coder, code):
+    def __init__(self, coder, code, level_fault=False):
         self.records = coder.records
         self.bins = coder.bins
         self.code = code
+        self.level_fault = level_fault
         self.log = coder.log
         self.marks = coder.marks
         self.data = None
@@ -56,6 +57,7 @@ def run_slice(mode, desc, pset, state, data=b'', source=None, log=False):
     coder = Coder(mode, data, log)
     coder.rec(REC_SLICE_START, desc.tag)
     code = ERR_NONE
+    level_fault = False
     if not _supported(desc, pset):
         code = ERR_UNSUPPORTED
     elif desc.dependent and not state.dependent_ok(desc.stream):
@@ -72,8 +74,9 @@ def run_slice(mode, desc, pset, state, data=b'', source=None, log=False):
             _codec(pset).slice_data(coder, desc, pset, codec_state, source)
         except Truncated:
             code = ERR_TRUNCATED
-        except Malformed:
+        except Malformed as error:
             code = ERR_MALFORMED
+            level_fault = isinstance(error, hevc.LevelOutOfRange)
             if mode == 'enc' and coder.active:
                 # close the arithmetic code after the faulty element, which the decoder never reads past
                 bins = coder.bins
@@ -82,7 +85,7 @@ def run_slice(mode, desc, pset, state, data=b'', source=None, log=False):
     coder.records.append(slice_end(code))
     state.stream = desc.stream
     state.error = code
-    return Result(coder, code)
+    return Result(coder, code, level_fault)
 
 
 def decode_slice(desc_words, pset_words, state, data, log=False):

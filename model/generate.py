@@ -24,6 +24,11 @@ SLICE_BINS_HIGH = 6000
 # bs_in_last, and the engine's next slice, which starts with bs_in_first, ends its input.
 OPEN_END = 1 << 31
 
+# bit 30 marks a slice that ends with error 2 on an HEVC coefficient level out of range. The engine
+# finds such a level a cycle after its last bin, so ENG_BINS may also count the bin that follows it.
+LEVEL_FAULT = 1 << 30
+BIN_FLAGS = OPEN_END | LEVEL_FAULT
+
 
 class GenerationError(Exception):
     pass
@@ -89,8 +94,9 @@ class CaseSet:
                                   '%d/%d bins)' % (self.name, len(self.slices), len(result.records),
                                                    len(expected.records), result.bins, expected.bins))
         words = desc.words()
+        flags = (OPEN_END if open_end else 0) | (LEVEL_FAULT if result.level_fault else 0)
         self.slices.append((words[0], words[1], words[2], len(self.beats), len(beats), len(self.records),
-                            len(result.records), result.bins | (OPEN_END if open_end else 0)))
+                            len(result.records), result.bins | flags))
         self.beats.extend(beats)
         self.records.extend(word(kind, value) for kind, value in result.records)
         return result
@@ -125,7 +131,7 @@ class CaseSet:
                 out.write('%08x\n' % record)
 
     def summary(self):
-        bins = [fields[7] & ~OPEN_END for fields in self.slices]
+        bins = [fields[7] & ~BIN_FLAGS for fields in self.slices]
         return '%-10s %3d slices %6d beats %7d records  bins per slice %d..%d, total %d' % (
             self.name, len(self.slices), len(self.beats), len(self.records), min(bins), max(bins),
             sum(bins))
@@ -595,6 +601,103 @@ def build_test_mode(seed):
     return case
 
 
+def build_limits(seed):
+    case = CaseSet('limits', seed)
+    case.psets[0] = h264_pset(352, 288, transform_8x8=1)
+    case.psets[1] = hevc_pset(64, 64, ctb=4)
+    case.psets[2] = hevc_pset(64, 64, ctb=4, sign_hiding=0)
+    rng = case.rng
+    hidden_signs, coded_signs = 1, 2
+    stream = iter(range(64))
+
+    # one 16x16 CU of one transform unit per CTB, with chosen coefficients in one block
+    class PlacedSource(RandomSource):
+        def __init__(self, slice_type, ctu, cidx, levels, chroma):
+            profile = Profile.for_qp(30, inter=slice_type != SLICE_I, split_cu=0.0, split_transform=0.0,
+                                     skip=0.0, intra_in_inter=0.0, pcm=0.0, cu_qp_delta=0.0, root_cbf=1.0,
+                                     cbf_luma=1.0, cbf_chroma=chroma)
+            super().__init__(rng.randrange(1 << 30), profile, segment_ctbs=ctu + 3)
+            self.placed = (ctu, cidx)
+            self.levels = levels
+
+        def coefficients(self, segment, log2, cidx):
+            if (self.ctbs, cidx) != self.placed:
+                return super().coefficients(segment, log2, cidx)
+            block = [[0] * (1 << log2) for _ in range(1 << log2)]
+            for (x, y), level in self.levels.items():
+                block[y][x] = level
+            return block
+
+    def h264_slice(engine, slice_type):
+        desc = case.descriptor(engine, 0, slice_type, 30, stream=next(stream), first_unit=rng.randrange(20))
+        case.good(desc, h264_source(case, rng.randrange(1 << 30), target_bins=500))
+
+    def hevc_slice(engine):
+        desc = case.descriptor(engine, hidden_signs, SLICE_P, 30, stream=next(stream), first_unit=rng.randrange(4))
+        case.good(desc, RandomSource(rng.randrange(1 << 30), Profile.for_qp(30, inter=True), segment_ctbs=4))
+
+    # H.264 input that ends inside the engine start: first_mb_in_slice 8 and a single beat that
+    # holds one byte of slice data
+    def engine_start_cut(engine, slice_type):
+        desc = case.descriptor(engine, 0, slice_type, 30, stream=next(stream), first_unit=8, byte_offset=15)
+        case.emit(desc, bytes([rng.randrange(256)]), code=ERR_TRUNCATED)
+
+    def level_slice(engine, pset, slice_type, levels, code, ctu=1, cidx=0, chroma=1.0, cut=False):
+        desc = case.descriptor(engine, pset, slice_type, 30, stream=next(stream), first_unit=rng.randrange(4))
+        result = case.encode(desc, PlacedSource(slice_type, ctu, cidx, levels, chroma),
+                             allow_error=code != ERR_NONE)
+        escaped = insert_emulation_prevention(result.data)
+        if cut:
+            # fewest bytes that still hold the faulty element, placed to end with the last beat, as
+            # the engine reads the rest of that beat too
+            for size in range(1, len(escaped) + 1):
+                desc.byte_offset = -size % 16
+                view = engine_view(pack_beats(escaped[:size], desc.byte_offset), desc.byte_offset)
+                probe = decode_slice(desc.words(), case.psets[pset].words(), EngineState(), view)
+                if probe.code == ERR_MALFORMED:
+                    escaped = escaped[:size]
+                    break
+        case.emit(desc, escaped, result, code=code)
+
+    # the previous H.264 slice of the engine ends with end_of_slice_flag 1, right before the cut
+    # slice or with an HEVC slice between
+    if H264Chooser is not None:
+        h264_slice(0, SLICE_I)
+        engine_start_cut(0, SLICE_I)
+        h264_slice(0, SLICE_P)
+        engine_start_cut(0, SLICE_P)
+        h264_slice(0, SLICE_B)
+        h264_slice(1, SLICE_B)
+        hevc_slice(1)
+        engine_start_cut(1, SLICE_B)
+        h264_slice(1, SLICE_I)
+
+    # HEVC levels at the ends of -32768..32767, with chroma blocks behind the luma block. (0, 0) is
+    # scan position 0 and (2, 0) position 5, so that a pair of them hides the sign of the first.
+    level_slice(2, hidden_signs, SLICE_I, {(0, 0): 32768}, ERR_MALFORMED)
+    level_slice(2, coded_signs, SLICE_P, {(0, 0): 32768, (1, 0): -3}, ERR_MALFORMED)
+    level_slice(2, hidden_signs, SLICE_B, {(0, 0): 32768, (2, 0): 2}, ERR_MALFORMED)
+    level_slice(2, hidden_signs, SLICE_I, {(0, 0): 32768, (2, 0): -4}, ERR_MALFORMED)
+    level_slice(2, hidden_signs, SLICE_P, {(0, 0): 32768}, ERR_MALFORMED, cidx=1)
+    level_slice(3, hidden_signs, SLICE_I, {(0, 0): -32768}, ERR_NONE)
+    level_slice(3, hidden_signs, SLICE_B, {(0, 0): -32768, (2, 0): 1}, ERR_NONE)
+    level_slice(3, coded_signs, SLICE_P, {(0, 0): 32767}, ERR_NONE)
+    level_slice(3, hidden_signs, SLICE_I, {(0, 0): 32767, (2, 0): 1}, ERR_NONE)
+    level_slice(3, coded_signs, SLICE_I, {(0, 0): -32769}, ERR_MALFORMED)
+    level_slice(3, hidden_signs, SLICE_P, {(0, 0): 32769}, ERR_MALFORMED)
+    level_slice(3, hidden_signs, SLICE_B, {(0, 0): -32769, (2, 0): 2}, ERR_MALFORMED)
+
+    # a faulty level as the last element of its CTB, with the whole input and cut short
+    for cut in (False, True):
+        level_slice(4, hidden_signs, SLICE_I, {(0, 0): -36728}, ERR_MALFORMED, ctu=2, chroma=0.0, cut=cut)
+        level_slice(4, hidden_signs, SLICE_B, {(0, 0): 36728, (2, 0): 1}, ERR_MALFORMED, ctu=2, chroma=0.0,
+                    cut=cut)
+        level_slice(5, coded_signs, SLICE_P, {(0, 0): 32768}, ERR_MALFORMED, ctu=2, chroma=0.0, cut=cut)
+        level_slice(5, hidden_signs, SLICE_I, {(0, 0): 32768, (2, 0): 2}, ERR_MALFORMED, ctu=2, chroma=0.0,
+                    cut=cut)
+    return case
+
+
 BUILDERS = (
     ('basic', build_basic),
     ('workload', build_workload),
@@ -606,6 +709,7 @@ BUILDERS = (
     ('tiles_rows', build_tiles_rows),
     ('corners', build_corners),
     ('test_mode', build_test_mode),
+    ('limits', build_limits),
 )
 
 

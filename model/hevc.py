@@ -134,6 +134,10 @@ def last_prefix_suffix(value):
         prefix += 1
 
 
+class LevelOutOfRange(Malformed):
+    pass
+
+
 class Geometry:
     def __init__(self, pset):
         self.width = pset.width
@@ -985,20 +989,27 @@ class SliceSegment:
                         want = (want << 1) | int(sub_levels[n] < 0)
                 signs = coder.bypass_bits(count, want)
                 coder.rec(REC_HEVC_COEFF_SIGNS, (count << 19) | (signs << (16 - count)))
+            negative = {n: (signs >> (count - 1 - index)) & 1 for index, n in enumerate(signed)}
 
-            # remaining levels
+            # remaining levels, TransCoeffLevel within -32768..32767 (ITU-T H.265 clause 7.4.9.11).
+            # a hidden sign is the parity of the sub-block's sum of levels, known at its last level.
             rice = 0
+            level_sum = 0
             for number, n in enumerate(positions):
                 base = 1 + greater1[n] + greater2[n]
+                level = base
                 if base == ((3 if n == last_greater1 else 2) if number < 8 else 1):
                     want = abs(sub_levels[n]) - base if enc else None
                     remaining = self.coeff_abs_level_remaining(rice, want)
                     level = base + remaining
-                    if level > 32768:
-                        raise Malformed('coefficient level out of range')
+                    if n not in negative:
+                        negative[n] = (level_sum + level) & 1
+                    if level > 32768 or (level == 32768 and not negative[n]):
+                        raise LevelOutOfRange('coefficient level out of range')
                     coder.rec(REC_HEVC_COEFF_ABS_LEVEL_REMAINING, remaining)
                     if level > 3 * (1 << rice):
                         rice = min(rice + 1, 4)
+                level_sum += level
 
     def coeff_abs_level_remaining(self, rice, want):
         coder = self.coder

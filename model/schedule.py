@@ -7,7 +7,7 @@ from .cabac import (REQ_REG, REQ_BYP1, REQ_BYP2, REQ_TERM, REQ_RAW, REQ_ALIGN, R
                     EV_CTX)
 from .decoder import EngineState, decode_slice
 from .descriptor import Descriptor
-from .generate import OPEN_END
+from .generate import BIN_FLAGS
 from .hevc import CTX_STORE_WPP, CTX_LOAD_WPP, CTX_STORE_DEP, CTX_LOAD_DEP, CTX_INIT_FRESH
 from .stream import engine_view
 
@@ -102,8 +102,8 @@ def predict(folder, engines=8, verbose=True):
         pset = psets[8 * desc.pset:8 * desc.pset + 8]
         view = engine_view(beats[fields[3]:fields[3] + fields[4]], desc.byte_offset)
         result = decode_slice(fields[:3], pset, states[desc.engine], view, log=True)
-        if result.bins != fields[7] & ~OPEN_END:
-            raise ValueError('slice %d: %d bins decoded, %d in slices.hex' % (number, result.bins, fields[7] & ~OPEN_END))
+        if result.bins != fields[7] & ~BIN_FLAGS:
+            raise ValueError('slice %d: %d bins decoded, %d in slices.hex' % (number, result.bins, fields[7] & ~BIN_FLAGS))
         total_bins += result.bins
         cycles = slice_cycles(result.log, requests, bins, stalls)
 

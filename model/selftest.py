@@ -8,7 +8,7 @@ from . import cabac, hevc, init_table, records, tables_hevc
 from .cabac import Coder, exp_golomb, truncated_unary, uegk
 from .decoder import EngineState, decode_slice, encode_slice
 from .descriptor import CODEC_H264, CODEC_HEVC, SLICE_I, SLICE_P, SLICE_B, Descriptor, ParameterSet
-from .generate import BUILDERS, OPEN_END, h264_pset, hevc_pset
+from .generate import BUILDERS, BIN_FLAGS, LEVEL_FAULT, h264_pset, hevc_pset
 from .hevc_source import Profile, RandomSource
 from .schedule import load_set
 from .stream import (engine_view, insert_emulation_prevention, pack_beats,
@@ -382,7 +382,9 @@ def committed_cases_match_model():
                                    states[desc.engine], view)
             words = [records.word(kind, value) for kind, value in decoded.records]
             assert words == expected[fields[5]:fields[5] + fields[6]], '%s slice %d differs' % (name, number)
-            assert decoded.bins == fields[7] & ~OPEN_END, '%s slice %d bin count differs' % (name, number)
+            assert decoded.bins == fields[7] & ~BIN_FLAGS, '%s slice %d bin count differs' % (name, number)
+            assert decoded.level_fault == bool(fields[7] & LEVEL_FAULT), '%s slice %d level mark differs' % (
+                name, number)
 
 
 def main():

@@ -17,6 +17,9 @@ module cabac_tb;
   // bit 31 of the bins field marks a slice cut short. Its last beat goes without bs_in_last, and the
   // engine's next slice, which starts with bs_in_first, ends its input.
   localparam logic [31:0] OPEN_END = 32'h8000_0000;
+  // bit 30 marks a slice that ends with error 2 on an HEVC coefficient level out of range. The level
+  // is checked a cycle after its last bin, so ENG_BINS may also count the bin that follows it.
+  localparam logic [31:0] LEVEL_FAULT = 32'h4000_0000;
 
   // the third edge that samples rst_n low is the first that must see quiet ports
   localparam int RESET_LATENCY = 3;
@@ -169,6 +172,7 @@ module cabac_tb;
   int beats_taken [8];
   int expect_slices [8];
   logic [31:0] expect_bins [8];
+  int expect_level_faults [8];
   int expect_errors [8];
   logic [9:0] expect_last_error [8];
 
@@ -271,7 +275,11 @@ module cabac_tb;
   endfunction
 
   function automatic logic [31:0] slice_bins(input int slice);
-    return slice_field(slice, F_BINS) & ~OPEN_END;
+    return slice_field(slice, F_BINS) & ~(OPEN_END | LEVEL_FAULT);
+  endfunction
+
+  function automatic bit slice_level_fault(input int slice);
+    return (slice_field(slice, F_BINS) & LEVEL_FAULT) != 32'h0;
   endfunction
 
   function automatic bit slice_open_end(input int slice);
@@ -598,6 +606,12 @@ module cabac_tb;
         fail($sformatf("%s: more than the %0d records expected", job_name(job), count));
       end
       expected = record_mem[base + pipe_index[key]];
+      // a unit whose input ends before its first element completes may go without UNIT_START
+      if (record !== expected && expected[31:24] == REC_UNIT_START && pipe_index[key] + 2 == count
+          && record[23:20] == ERR_TRUNCATED && record === record_mem[base + count - 1]) begin
+        pipe_index[key]++;
+        expected = record;
+      end
       if (record !== expected) begin
         for (int back = 3; back > 0; back--) begin
           if (pipe_index[key] - back >= 0) begin
@@ -1072,6 +1086,7 @@ module cabac_tb;
       beats_taken[engine] = 0;
       expect_slices[engine] = 0;
       expect_bins[engine] = 32'h0;
+      expect_level_faults[engine] = 0;
       expect_errors[engine] = 0;
       expect_last_error[engine] = 10'h0;
     end
@@ -1176,6 +1191,7 @@ module cabac_tb;
     pipe_tail[key]++;
     expect_slices[engine]++;
     expect_bins[engine] = expect_bins[engine] + slice_bins(slice);
+    expect_level_faults[engine] += int'(slice_level_fault(slice));
     code = slice_error_code(slice);
     if (code != ERR_NONE) begin
       expect_errors[engine]++;
@@ -1261,8 +1277,9 @@ module cabac_tb;
         fail($sformatf("engine %0d: %0d slices of bitstream not taken", engine, dma_tail[engine] - dma_head[engine]));
       end
       read_ok(REG_ENG_BINS + 12'(16 * engine), data);
-      if (data !== expect_bins[engine]) begin
-        fail($sformatf("engine %0d: ENG_BINS %0d, expected %0d", engine, data, expect_bins[engine]));
+      if ($isunknown(data) || data - expect_bins[engine] > 32'(expect_level_faults[engine])) begin
+        fail($sformatf("engine %0d: ENG_BINS %0d, expected %0d to %0d", engine, data, expect_bins[engine],
+                       expect_bins[engine] + 32'(expect_level_faults[engine])));
       end
       read_ok(REG_ENG_SLICES + 12'(16 * engine), data);
       if (data !== 32'(expect_slices[engine])) begin
@@ -2008,6 +2025,7 @@ module cabac_tb;
     expect_bad_tag = bad_tag_tested;
     run_refused_wake();
     run_late_error_input();
+    run_second_set("limits");
   endtask
 
   // a dependent segment of another stream than engine 0's last slice, pushed once the engine's

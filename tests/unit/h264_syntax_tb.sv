@@ -611,8 +611,8 @@ module h264_syntax_tb;
       load_contexts(fields[0]);
       rec_index = int'(fields[5]);
       rec_end = int'(fields[5] + fields[6]);
-      // bit 31 marks a slice whose input ends without bs_in_last
-      want_bins = int'(fields[7][30:0]);
+      // bit 31 marks a slice whose input ends without bs_in_last, bit 30 an HEVC level out of range
+      want_bins = int'(fields[7][29:0]);
       bins_decoded = 0;
       bubbles = 0;
       mismatches = 0;

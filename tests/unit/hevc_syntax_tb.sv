@@ -521,6 +521,7 @@ module hevc_syntax_tb;
     int failed;
     int cycles;
     int want_bins;
+    int spare_bins;
     int code;
     int want_code;
     int timeout;
@@ -594,8 +595,10 @@ module hevc_syntax_tb;
         load_bytes(int'(fields[3]), int'(fields[4]), int'(fields[0][19:16]));
         rec_index = int'(fields[5]);
         rec_end = int'(fields[5] + fields[6]);
-        // bit 31 marks a slice whose input ends without bs_in_last
-        want_bins = int'(fields[7][30:0]);
+        // bit 31 marks a slice whose input ends without bs_in_last, bit 30 one that ends on a
+        // coefficient level out of range, found a cycle after its last bin
+        want_bins = int'(fields[7][29:0]);
+        spare_bins = int'(fields[7][30]);
         bins_decoded = 0;
         bubbles = 0;
         mismatches = 0;
@@ -623,7 +626,7 @@ module hevc_syntax_tb;
           $display("ERROR: slice %0d: %0d of %0d records", s, rec_index - int'(fields[5]), int'(fields[6]));
           mismatches++;
         end
-        if (bins_decoded != want_bins) begin
+        if (bins_decoded < want_bins || bins_decoded > want_bins + spare_bins) begin
           $display("ERROR: slice %0d: %0d bins, expected %0d", s, bins_decoded, want_bins);
           mismatches++;
         end
