@@ -73,7 +73,10 @@
       "+test=wavefront",
       "+test=tiles_pcm",
       "+test=basic",
-      "+test=stress"
+      "+test=stress",
+      "+test=discard",
+      "+test=late_errors",
+      "+test=init_retry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -698,6 +698,59 @@ def build_limits(seed):
     return case
 
 
+def build_discard(seed):
+    case = CaseSet('discard', seed)
+    case.psets[0] = h264_pset(64, 64, transform_8x8=1)
+    case.psets[1] = hevc_pset(256, 128, ctb=5)
+    case.psets[2] = hevc_pset(256, 128, ctb=5, chroma_format_idc=2)
+    case.psets[3] = h264_pset(176, 144, transform_8x8=1)
+    rng = case.rng
+
+    # random bytes behind the slice data stretch the input to a given number of beats
+    def stretched(desc, data, beats):
+        tail = bytes(rng.randrange(256) for _ in range(16 * beats))
+        for extra in range(len(tail)):
+            escaped = insert_emulation_prevention(data + tail[:extra])
+            if len(pack_beats(escaped, desc.byte_offset)) == beats:
+                return escaped
+        raise GenerationError('discard: no tail gives %d beats' % beats)
+
+    # malformed inputs longer than the prefetch window, H.264 then HEVC
+    if H264Chooser is not None:
+        desc = case.descriptor(0, 0, SLICE_I, 28, stream=40, first_unit=0)
+        source = h264_source(case, rng.randrange(1 << 30), target_bins=800, fault='qp_delta', fault_after=0)
+        result = case.encode(desc, source, allow_error=True)
+        case.emit(desc, stretched(desc, result.data, 57), result, code=ERR_MALFORMED)
+    desc = case.descriptor(1, 1, SLICE_B, 26, stream=41)
+    source = RandomSource(rng.randrange(1 << 30), Profile.for_qp(26, inter=True), fault='qp_delta',
+                          target_bins=900)
+    result = case.encode(desc, source, allow_error=True)
+    case.emit(desc, stretched(desc, result.data, 48), result, code=ERR_MALFORMED)
+
+    # unsupported HEVC 4:2:2 and an unsupported slice type
+    desc = case.descriptor(2, 2, SLICE_I, 30, stream=42)
+    case.emit(desc, stretched(desc, b'', 45), code=ERR_UNSUPPORTED)
+    desc = case.descriptor(2, 1, 3, 30, stream=43)
+    case.emit(desc, stretched(desc, b'', 40), code=ERR_UNSUPPORTED)
+
+    # two dependent segments of streams that no other slice uses
+    for stream, beats in ((60, 44), (61, 36)):
+        desc = case.descriptor(3, 1, SLICE_P, 30, stream=stream, first_unit=3, dependent=1)
+        case.emit(desc, stretched(desc, b'', beats), code=ERR_DEPENDENT_ORDER)
+
+    # good H.264 slices: P slices to follow the errors, I slices whose contexts come from words 0 to 39
+    if H264Chooser is not None:
+        for stream in (44, 45):
+            desc = case.descriptor(4, 3, SLICE_P, rng.randint(24, 32), stream=stream,
+                                   first_unit=rng.randrange(20))
+            case.good(desc, h264_source(case, rng.randrange(1 << 30), target_bins=800))
+        desc = case.descriptor(5, 0, SLICE_I, 22, stream=46, first_unit=0)
+        case.good(desc, h264_source(case, rng.randrange(1 << 30)))
+        desc = case.descriptor(5, 3, SLICE_I, 26, stream=47, first_unit=rng.randrange(20))
+        case.good(desc, h264_source(case, rng.randrange(1 << 30), target_bins=1200))
+    return case
+
+
 BUILDERS = (
     ('basic', build_basic),
     ('workload', build_workload),
@@ -710,6 +763,7 @@ BUILDERS = (
     ('corners', build_corners),
     ('test_mode', build_test_mode),
     ('limits', build_limits),
+    ('discard', build_discard),
 )
 
 

@@ -31,6 +31,12 @@ module cabac_tb;
   localparam int FIRST_WAKE_CYCLES = 11;
   localparam int REFUSED_BEAT_CYCLES = 83;
   localparam int TEST_MODE_CYCLES = 300;
+  localparam int WINDOW_BEATS = 32;
+  localparam int DISCARD_CYCLES = 3000;
+  // init words 9 (coded_block_pattern) and 0 (mb_type) are read by every H.264 I slice
+  localparam int INIT_WORD_A = 9;
+  localparam int INIT_WORD_B = 0;
+  localparam int INIT_ROUNDS = 16;
   localparam int AXIL_TIMEOUT = 400;
 
   localparam int PRESENT_NONE = 0;
@@ -160,6 +166,7 @@ module cabac_tb;
   int job_done [MAX_JOBS];
   longint job_push_cycle [MAX_JOBS];
   longint job_end_cycle [MAX_JOBS];
+  bit job_input_done [MAX_JOBS];
   longint first_push_cycle;
 
   // per engine
@@ -170,6 +177,7 @@ module cabac_tb;
   int dma_tail [8];
   int dma_position [8];
   int beats_taken [8];
+  int open_input_job [8];
   int expect_slices [8];
   logic [31:0] expect_bins [8];
   int expect_level_faults [8];
@@ -442,10 +450,19 @@ module cabac_tb;
         if (!job_released[job]) begin
           fail($sformatf("first beat of job %0d moved before its descriptor was pushed", job));
         end
+        if (dma_position[engine] == 0 && open_input_job[engine] >= 0) begin
+          job_input_done[open_input_job[engine]] = 1'b1;
+          open_input_job[engine] = -1;
+        end
         beats_taken[engine]++;
         last_job_beat[engine] = cycle;
         dma_position[engine]++;
         if (dma_position[engine] == int'(slice_field(job_slice[job], F_BEAT_COUNT))) begin
+          if (slice_open_end(job_slice[job])) begin
+            open_input_job[engine] = job;
+          end else begin
+            job_input_done[job] = 1'b1;
+          end
           dma_head[engine]++;
           dma_position[engine] = 0;
         end
@@ -550,6 +567,26 @@ module cabac_tb;
     return $sformatf("job %0d (slice %0d, engine %0d, pipe %0d)", job, job_slice[job], job_engine[job], job_pipe[job]);
   endfunction
 
+  function automatic int job_beats_taken(input int job);
+    int engine;
+    engine = job_engine[job];
+    for (int index = dma_head[engine]; index < dma_tail[engine]; index++) begin
+      if (dma_list[engine][index] == job) begin
+        return index == dma_head[engine] ? dma_position[engine] : 0;
+      end
+    end
+    return slice_field(job_slice[job], F_BEAT_COUNT);
+  endfunction
+
+  function automatic string input_left(input int job);
+    int count;
+    count = slice_field(job_slice[job], F_BEAT_COUNT);
+    if (open_input_job[job_engine[job]] == job) begin
+      return $sformatf("all %0d beats taken but no bs_in_first beat after its cut-short input", count);
+    end
+    return $sformatf("%0d of its %0d beats taken", job_beats_taken(job), count);
+  endfunction
+
   function automatic void take_beat(input int pipe, input int engine, input logic [127:0] data,
                                     input logic first, input logic last);
     int key;
@@ -642,6 +679,10 @@ module cabac_tb;
     end
     if (pipe_index[key] != count) begin
       fail($sformatf("%s: SLICE_END after %0d of %0d records", job_name(job), pipe_index[key], count));
+    end
+    // the input ends with its bs_in_last beat, or for a cut-short input with the next bs_in_first beat
+    if (!job_input_done[job]) begin
+      fail($sformatf("%s: SLICE_END with %s", job_name(job), input_left(job)));
     end
     pipe_active[key] = 1'b0;
     job_done[job]++;
@@ -1084,6 +1125,7 @@ module cabac_tb;
       dma_tail[engine] = 0;
       dma_position[engine] = 0;
       beats_taken[engine] = 0;
+      open_input_job[engine] = -1;
       expect_slices[engine] = 0;
       expect_bins[engine] = 32'h0;
       expect_level_faults[engine] = 0;
@@ -1115,6 +1157,7 @@ module cabac_tb;
     job_released[job] = 1'b0;
     job_done[job] = 0;
     job_end_cycle[job] = -1;
+    job_input_done[job] = 1'b0;
     return job;
   endfunction
 
@@ -2063,9 +2106,9 @@ module cabac_tb;
     end
   endtask
 
-  // an unsupported slice is refused before its first bit, so it can end before any of its beats
-  // arrive. each one is pushed with a replay behind it on its engine and that engine's bitstream
-  // held back, so the replay decodes only if the late beats of the refused slice are discarded.
+  // an unsupported slice is refused before its first bit but ends only once its beats are discarded.
+  // each one is pushed with a replay behind it on its engine and that engine's bitstream held back,
+  // so the replay decodes only if the late beats of the refused slice are discarded.
   task automatic run_late_error_input();
     int replay;
     int first_job;
@@ -2093,9 +2136,6 @@ module cabac_tb;
       dma_held[engine] = 1'b1;
       push_jobs(first_job, job_total);
       wait_clk(600);
-      if (job_done[first_job] != 0) begin
-        note($sformatf("%s ended with its bitstream held back", job_name(first_job)));
-      end
       dma_held[engine] = 1'b0;
       wait_for_jobs(work_limit);
       count++;
@@ -2487,6 +2527,231 @@ module cabac_tb;
     check_sets_in_use();
   endtask
 
+  function automatic bit slice_h264(input int slice, input int slice_type);
+    logic [31:0] desc0;
+    desc0 = slice_field(slice, F_DESC0);
+    return pset_mem[8 * desc0[6:5]][0] == 1'b0 && int'(desc0[14:13]) == slice_type;
+  endfunction
+
+  // each error slice longer than the prefetch window goes alone to an idle engine, with its beats
+  // offered in about 40% of the cycles. the engine must take every beat before its done bit is set.
+  task automatic run_discard();
+    logic [31:0] status;
+    logic [3:0] code;
+    bit [4:0] codes;
+    int job;
+    int engine;
+    int count;
+    longint start;
+    codes = 5'b0;
+    count = 0;
+    dma_mode = DMA_JOBS;
+    for (int slice = 0; slice < set_slices; slice++) begin
+      code = slice_error_code(slice);
+      if (code == ERR_NONE || code == ERR_TRUNCATED || slice_field(slice, F_BEAT_COUNT) <= WINDOW_BEATS) begin
+        continue;
+      end
+      codes[code] = 1'b1;
+      engine = count % num_engines;
+      count++;
+      wait_clk(300);
+      irq_handler_stop();
+      job = add_job(slice, engine, set_pipe(slice));
+      dma_random = 1'b1;
+      dma_idle_percent = 60;
+      push_jobs(job, job + 1);
+      start = cycle;
+      while (dma_head[engine] < dma_tail[engine] || job_done[job] == 0) begin
+        read_ok(REG_IRQ_STATUS, status);
+        if (status[engine] && dma_head[engine] < dma_tail[engine]) begin
+          fail($sformatf("%s: slice done interrupt with %s", job_name(job), input_left(job)));
+        end
+        if (status != 32'h0) begin
+          irq_seen = irq_seen | status;
+          write_ok(REG_IRQ_STATUS, status);
+        end
+        if (cycle - start > DISCARD_CYCLES) begin
+          fail($sformatf("%s: %s and %0d records out %0d cycles after the push, ready %b", job_name(job),
+                         input_left(job), pipe_index[8 * job_pipe[job] + engine], cycle - start,
+                         bs_in_ready[engine]));
+        end
+      end
+      dma_random = 1'b0;
+      irq_handler_on = 1'b1;
+      note($sformatf("%s: code %0d, %0d beats discarded, SLICE_END %0d cycles after the push", job_name(job), code,
+                     slice_field(slice, F_BEAT_COUNT), job_end_cycle[job] - start));
+    end
+    if (codes[4:2] != 3'b111) begin
+      fail($sformatf("discard set lacks an error slice of code 2, 3 or 4 longer than %0d beats", WINDOW_BEATS));
+    end
+  endtask
+
+  task automatic run_held_slices(input int slices [$], input int engine, input int hold);
+    int first_job;
+    int job;
+    first_job = job_total;
+    foreach (slices[index]) begin
+      job = add_job(slices[index], engine, set_pipe(slices[index]));
+    end
+    dma_held[engine] = 1'b1;
+    push_jobs(first_job, job_total);
+    wait_clk(hold);
+    dma_held[engine] = 1'b0;
+    wait_for_jobs(work_limit);
+  endtask
+
+  // error slices in a row, then a good H.264 P slice, on one engine whose bitstream arrives in order
+  // only after all of them have been issued
+  task automatic run_late_errors();
+    int dependent [$];
+    int malformed [$];
+    int unsupported [$];
+    int good [$];
+    logic [31:0] desc0;
+    for (int slice = 0; slice < set_slices; slice++) begin
+      desc0 = slice_field(slice, F_DESC0);
+      case (slice_error_code(slice))
+        ERR_DEPENDENT_ORDER: dependent.push_back(slice);
+        ERR_MALFORMED: malformed.push_back(slice);
+        ERR_UNSUPPORTED: unsupported.push_back(slice);
+        ERR_NONE: begin
+          if (slice_replayable(slice) && slice_h264(slice, 1)) begin
+            good.push_back(slice);
+          end
+        end
+        default: ;
+      endcase
+    end
+    if (dependent.size() < 2 || malformed.size() < 2 || unsupported.size() < 2 || good.size() < 2) begin
+      fail("discard set lacks the error slices or H.264 P slices to run in a row");
+    end
+    dma_mode = DMA_JOBS;
+
+    run_held_slices('{dependent[0], dependent[1], good[0]}, 1, 450);
+    run_held_slices('{unsupported[0], malformed[0], dependent[0], malformed[1], good[1]}, 2, 300);
+    run_held_slices('{malformed[1], unsupported[1], dependent[1], good[0]}, 0, 600);
+    run_held_slices('{dependent[1], dependent[0], unsupported[0], unsupported[1], good[1]}, num_engines - 1, 500);
+  endtask
+
+  task automatic write_init_word(input int address, input logic [127:0] value);
+    write_ok(REG_INIT_ADDR, 32'(address));
+    for (int part = 0; part < 4; part++) begin
+      write_ok(REG_INIT_DATA0 + 12'(4 * part), value[32*part +: 32]);
+    end
+  endtask
+
+  task automatic run_on_every_engine(input int slices [$]);
+    int first_job;
+    int job;
+    first_job = job_total;
+    for (int engine = 0; engine < num_engines; engine++) begin
+      foreach (slices[index]) begin
+        job = add_job(slices[index], engine, (engine + index) % 4);
+      end
+    end
+    push_jobs(first_job, job_total);
+    wait_for_jobs(work_limit);
+  endtask
+
+  // word A is taken while a slice runs and word B is staged behind it. the INIT_WRITE of word B goes
+  // 0 to INIT_ROUNDS - 1 axil_clk cycles after the done interrupt of that slice, one offset a round,
+  // and is retried on SLVERR, so over the rounds it is taken in each of the first cycles after word
+  // A's broadcast. both words are spoiled first, so a word sent with mixed data or not sent at all
+  // changes the I slices decoded afterwards.
+  task automatic run_init_retry();
+    int checks [$];
+    int blocker;
+    int job;
+    int key;
+    int refused;
+    int waited;
+    logic [31:0] status;
+    logic [1:0] response;
+    blocker = -1;
+    for (int slice = 0; slice < set_slices; slice++) begin
+      if (slice_replayable(slice) && slice_h264(slice, 0)) begin
+        checks.push_back(slice);
+      end else if (slice_replayable(slice) && slice_h264(slice, 1) && blocker < 0) begin
+        blocker = slice;
+      end
+    end
+    if (checks.size() == 0 || blocker < 0) begin
+      fail("discard set lacks H.264 I slices or an H.264 P slice for the init retry");
+    end
+    dma_mode = DMA_JOBS;
+    run_on_every_engine(checks);
+
+    for (int round = 0; round < INIT_ROUNDS; round++) begin
+      wait_init_idle();
+      write_init_word(INIT_WORD_A, ~init_mem[INIT_WORD_A]);
+      write_done(REG_INIT_WRITE, 32'h1);
+      wait_init_idle();
+      write_init_word(INIT_WORD_B, ~init_mem[INIT_WORD_B]);
+      write_done(REG_INIT_WRITE, 32'h1);
+      wait_init_idle();
+
+      // the blocker's contexts come from words 40 and up, and its pipe holds it running
+      job = add_job(blocker, round % num_engines, set_pipe(blocker));
+      key = 8 * job_pipe[job] + job_engine[job];
+      ready_mode[key] = READY_HOLD;
+      push_jobs(job, job + 1);
+      do begin
+        read_ok(REG_STATUS, status);
+      end while (!status[job_engine[job]]);
+
+      write_init_word(INIT_WORD_A, init_mem[INIT_WORD_A]);
+      write_done(REG_INIT_WRITE, 32'h1);
+      expect_register(REG_STATUS, 32'h1 << STATUS_INIT_PENDING, 32'h1 << STATUS_INIT_PENDING,
+                      "init pending after INIT_WRITE with a slice running");
+      write_init_word(INIT_WORD_B, init_mem[INIT_WORD_B]);
+      if (job_done[job] != 0) begin
+        fail("bench: the blocking slice ended with its pipe held");
+      end
+
+      // the init done interrupt comes too late to time word B, because word A's broadcast is
+      // already over when software sees it. the done interrupt of the blocker comes ahead of the
+      // broadcast, so it alone drives irq until word B is taken.
+      irq_handler_stop();
+      set_irq_enable(32'h1 << job_engine[job]);
+      axil_drain();
+      if (irq !== 1'b0) begin
+        fail($sformatf("%s: irq high before its pipe was opened", job_name(job)));
+      end
+      ready_mode[key] = READY_ALWAYS;
+      waited = 0;
+      while (irq !== 1'b1) begin
+        @(posedge axil_clk);
+        waited++;
+        if (waited > DISCARD_CYCLES) begin
+          fail($sformatf("%s: no done interrupt after its pipe was opened", job_name(job)));
+        end
+      end
+      idle_axil(round);
+
+      refused = 0;
+      forever begin
+        axil_write(REG_INIT_WRITE, 32'h1, response);
+        if (response === RESP_OKAY) begin
+          break;
+        end
+        if (response !== RESP_SLVERR) begin
+          fail($sformatf("INIT_WRITE answered %b", response));
+        end
+        refused++;
+        if (refused > 2000) begin
+          fail("INIT_WRITE refused with SLVERR 2000 times");
+        end
+      end
+      set_irq_enable(IRQ_ALL);
+      irq_handler_on = 1'b1;
+      wait_for_jobs(work_limit);
+      wait_init_idle();
+      note($sformatf("round %0d: INIT_WRITE of word %0d %0d axil_clk cycles after the done interrupt, refused %0d times",
+                     round, INIT_WORD_B, round, refused));
+      run_on_every_engine(checks);
+    end
+  endtask
+
   // main sequence
   initial begin
     rst_n = 1'b0;
@@ -2600,6 +2865,7 @@ module cabac_tb;
 
     case (test_name)
       "idle", "reset_clk", "reset_axil", "backpressure", "stress": set_name = "basic";
+      "discard", "late_errors", "init_retry": set_name = "discard";
       default: set_name = test_name;
     endcase
     load_set(set_name);
@@ -2629,6 +2895,9 @@ module cabac_tb;
         run_second_set("corners");
       end
       "stress": run_stress();
+      "discard": run_discard();
+      "late_errors": run_late_errors();
+      "init_retry": run_init_retry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE window_end_ns %0.3f", $realtime);
