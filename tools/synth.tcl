@@ -22,6 +22,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_R
+if {[info exists ::env(CLOCK_GATE_MAX_BITS)] && $::env(CLOCK_GATE_MAX_BITS) ne ""} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits $::env(CLOCK_GATE_MAX_BITS) -free_trees
+}
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
