@@ -19,6 +19,10 @@ TOP_RTL ?= $(ENGINE_RTL) $(call packages_first,$(sort $(wildcard rtl/top/*.sv)))
 ENGINE_DIR := build/$(ENGINE)
 TOP_DIR := build/$(TOP)
 
+# the top's registers share a clock gate by enable up to this many bits, each gate with its own
+# tree, so that the free-running tree reaches few gates
+TOP_CLOCK_GATE_MAX_BITS ?= 256
+
 # the engine count is the top's RTL default, and both levels' outlines follow it
 NUM_ENGINES := $(shell sed -n 's/^ *parameter int NUM_ENGINES = \([0-9]*\).*/\1/p' rtl/top/$(TOP).sv)
 
@@ -52,11 +56,12 @@ $(ENGINE_DIR)/1_synth/synth.v: $(ENGINE_DIR)/1_synth/inputs.md5
 	@grep -E "FLOW-04[0-2]" $(@D)/synth.log || true
 
 $(TOP_DIR)/1_synth/inputs.md5: $(TOP_RTL) constraints/$(TOP).sdc tools/synth.tcl $(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib FORCE
-	$(call content_stamp,$(LIB_SLOW) $(MACRO_LIB_SLOW))
+	$(call content_stamp,$(LIB_SLOW) $(MACRO_LIB_SLOW) TOP_CLOCK_GATE_MAX_BITS=$(TOP_CLOCK_GATE_MAX_BITS))
 
 $(TOP_DIR)/1_synth/synth.v: $(TOP_DIR)/1_synth/inputs.md5
 	$(call snapshot,$(@D)/rtl,$(TOP_RTL))
 	DESIGN=$(TOP) RTL_FILES="$(addprefix $(@D)/rtl/,$(TOP_RTL))" SDC_FILE=constraints/$(TOP).sdc SYNTH_BLACKBOX=$(ENGINE) \
+	  CLOCK_GATE_MAX_BITS=$(TOP_CLOCK_GATE_MAX_BITS) \
 	  MACRO_LIB_SLOW="$(MACRO_LIB_SLOW) $(ENGINE_DIR)/abstract/$(ENGINE)_SS.lib" \
 	  SYNTH_OUT=$(@D) THREADS=$(THREADS) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]" $(@D)/synth.log || true
