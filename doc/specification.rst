@@ -379,8 +379,10 @@ acts on the status only in the cycle after it registers it, by which time the ga
 Clock gates of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis turns register enables into leaf clock gates, but not the enables of registers with a
-synchronous reset, whose clocks therefore run in every cycle. Two groups of these are gated by hand,
+Synthesis turns register enables into clock gates. In the top the registers of one enable share a
+gate of up to 256 bits with a tree of its own behind it, so that the free-running tree reaches about
+140 gates and not a gate for every few flip-flops. Synthesis does not gate the enables of registers
+with a synchronous reset, whose clocks therefore run in every cycle. Two groups of these are gated by hand,
 each gate behind the ``clock_gate`` wrapper and opened by ``test_mode`` and in reset. The registers
 that software writes in ``cabac_regs`` (parameter sets, descriptor staging, init-table staging,
 interrupt enables and the control enable) share one gate that opens only in a cycle that executes a
@@ -412,7 +414,7 @@ Both workloads were fixed before the RTL was written and are not tuned afterward
 ``+test=two_busy`` runs workload slices on engines 0 and 1 only, and ``+test=idle`` loads the init
 tables and queues nothing.
 
-Power is measured over each run's run proper: the bench prints ``FIGURE window_start_ns`` once the
+Power is measured at SS, as every target, over each run's run proper: the bench prints ``FIGURE window_start_ns`` once the
 init tables are loaded and ``FIGURE window_end_ns`` when the run's traffic has ended, and the power
 check takes its activity between the two. The engine's power is that of engine 0 in the top's
 bench, and every copy is counted as that one: at full load all six decode, in ``+test=idle`` none,
@@ -543,6 +545,6 @@ Changes to the plan
      - A beat could reach an engine whose clock had not started yet.
    * - After ``rst_n`` the block drops all bitstream beats until software writes ``CTRL.restart``.
      - Old beats of an interrupted slice were decoded with the next descriptor.
-   * - Every error ends the slice with SLICE_END and ``se_out_last`` after the input is discarded up to
-       the last beat.
+   * - Every error ends the slice with SLICE_END and ``se_out_last`` once every beat of its input up
+       to the last has been taken, and the slice keeps its ready bit open until then.
      - A pipe waiting for the end of a failed slice held off other engines.

@@ -19,6 +19,7 @@ module bitstream_reader (
   output logic         bits_end,
   input  logic [4:0]   bits_used,
 
+  output logic         input_open,
   output logic         active
 );
 
@@ -121,8 +122,6 @@ module bitstream_reader (
 
   read_state_t read_state_q;
   logic        at_first_q;
-  logic        start_pending_q;
-  logic [3:0]  pending_offset_q;
   logic [3:0]  skip_left_q;
   logic        word_ready;
   logic        head_first;
@@ -145,12 +144,23 @@ module bitstream_reader (
   logic        issue;
   logic        skip_word;
   logic [3:0]  skip_this;
-  logic        seek;
+  logic        in_input;
+  logic [5:0]  lasts_q;
+  logic        flush_end;
 
   assign can_issue = ~pend_q & (~group_valid_q | group_take);
   assign issue = (read_state_q == READ_RUN) & word_ready & can_issue & (at_first_q | ~head_first);
   assign skip_this = (skip_left_q > 4'd8) ? 4'd8 : skip_left_q;
-  assign seek = start | (read_state_q == READ_FLUSH & start_pending_q & word_ready & (head_last | (head_first & ~at_first_q)));
+  assign in_input = (read_state_q == READ_SEEK) | (read_state_q == READ_RUN) | (read_state_q == READ_FLUSH);
+
+  // The input stays open until its own first word has gone and a last word stands in the window
+  // ahead of the read pointer. A first word still ahead could be taken by the next slice's seek, and
+  // the words left after the last word are skipped by that seek.
+  assign input_open = (read_state_q == READ_SEEK) | (in_input & (at_first_q | (lasts_q == 6'd0)));
+
+  // A discard ends at its own last word or before the next input's first word. Words left from an
+  // earlier input lie before its own first word and are skipped.
+  assign flush_end = word_ready & ~at_first_q & (head_last | head_first);
 
   always_comb begin
     skip_word = 1'b0;
@@ -171,8 +181,6 @@ module bitstream_reader (
     if (!rst_n_q) begin
       read_state_q <= READ_IDLE;
       at_first_q <= 1'b0;
-      start_pending_q <= 1'b0;
-      pending_offset_q <= 4'd0;
       skip_left_q <= 4'd0;
       win_rp_q <= 7'd0;
     end
@@ -188,23 +196,19 @@ module bitstream_reader (
       end
 
       if (flush) begin
-        if (read_state_q == READ_RUN || read_state_q == READ_SEEK) begin
+        if (in_input) begin
           read_state_q <= READ_FLUSH;
-          at_first_q <= (read_state_q == READ_SEEK) | at_first_q;
         end
         else begin
           read_state_q <= READ_IDLE;
         end
-        start_pending_q <= 1'b0;
+        if (read_state_q == READ_SEEK) begin
+          at_first_q <= 1'b1;
+        end
       end
-      else if (start && read_state_q == READ_FLUSH) begin
-        start_pending_q <= 1'b1;
-        pending_offset_q <= start_offset;
-      end
-      else if (seek) begin
+      else if (start) begin
         read_state_q <= READ_SEEK;
-        start_pending_q <= 1'b0;
-        skip_left_q <= start ? start_offset : pending_offset_q;
+        skip_left_q <= start_offset;
       end
       else begin
         case (read_state_q)
@@ -223,7 +227,7 @@ module bitstream_reader (
             end
           end
           READ_FLUSH: begin
-            if (word_ready && (head_last || (head_first && !at_first_q))) begin
+            if (flush_end) begin
               read_state_q <= READ_IDLE;
             end
           end
@@ -232,6 +236,16 @@ module bitstream_reader (
           end
         endcase
       end
+    end
+  end
+
+  // last words in the window
+  always_ff @(posedge gclk) begin
+    if (!rst_n_q) begin
+      lasts_q <= 6'd0;
+    end
+    else begin
+      lasts_q <= lasts_q + {5'd0, win_write & win_wlast} - {5'd0, (issue | skip_word) & head_last};
     end
   end
 

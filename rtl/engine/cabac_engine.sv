@@ -123,7 +123,9 @@ module cabac_engine
   logic         reader_start;
   logic [3:0]   reader_offset;
   logic         reader_flush;
+  logic         reader_open;
   logic         arith_clear;
+  logic         end_wait;
   logic         slice_busy;
   logic         intake_busy;
 
@@ -166,7 +168,9 @@ module cabac_engine
     .reader_start(reader_start),
     .reader_offset(reader_offset),
     .reader_flush(reader_flush),
+    .reader_open(reader_open),
     .arith_clear(arith_clear),
+    .end_wait(end_wait),
     .slice_busy(slice_busy),
     .intake_busy(intake_busy)
   );
@@ -195,6 +199,7 @@ module cabac_engine
     .bits_avail(bits_avail),
     .bits_end(bits_end),
     .bits_used(bits_used),
+    .input_open(reader_open),
     .active(reader_active)
   );
 
@@ -365,6 +370,7 @@ module cabac_engine
     .rec_data(rec_data),
     .rec_room(rec_room),
     .pipe(desc0[4:3]),
+    .end_wait(end_wait),
     .se_out_valid(se_out_valid),
     .se_out_ready(se_out_ready),
     .se_out_data(se_out_data),

@@ -427,6 +427,7 @@ module h264_syntax
               mb_x <= remainder[7:0];
               mb_y <= quotient[7:0];
               mb_addr <= first_mb;
+              wr_pending <= 1'b0;
               above_wait <= width_mbs;
               last_mb <= (remainder[7:0] == wm1) && (quotient[7:0] == hm1);
               st.lav <= 1'b0;

@@ -96,6 +96,8 @@ module hevc_residual
     logic [4:0]  sign_left;
     logic [15:0] sign_bits;
     logic [15:0] need;
+    logic [3:0]  coeff;
+    logic        parity;
     logic [1:0]  base;
     logic [2:0]  rice;
     logic [4:0]  prefix;
@@ -111,6 +113,7 @@ module hevc_residual
     logic [7:0]  rec0_kind;
     logic [23:0] rec0_value;
     logic [21:0] rec0_add;
+    logic        rec0_negative;
     logic        rec1_valid;
     logic [7:0]  rec1_kind;
     logic [4:0]  rec1_value;
@@ -614,6 +617,7 @@ module hevc_residual
     else begin
       first = lowest_bit(s.need);
       k = bit_index(first);
+      t.coeff = k;
       t.base = k[3] ? 2'd1 : (k[2:0] == s.first_g1) ? 2'd3 : 2'd2;
       t.need = s.need & ~first;
       t.prefix = 5'd0;
@@ -635,6 +639,8 @@ module hevc_residual
         t.need[k] = (5'(k) < s.num_sig) && s.g1_flags[k] && ((3'(k) != s.first_g1) || g2);
       end
     end
+    // parity of the base levels, completed by each coeff_abs_level_remaining
+    t.parity = s.num_sig[0] ^ (^s.g1_flags) ^ g2;
     t.phase = P_SIGN;
     t.pend = bypass_run(s.sign_left);
     sign_start = t;
@@ -647,6 +653,10 @@ module hevc_residual
     t.rec0_kind = REC_HEVC_COEFF_ABS_LEVEL_REMAINING;
     t.rec0_value = {3'd0, s.suffix};
     t.rec0_add = s.part;
+    // the hidden sign follows the parity of the sub-block's sum of levels, which is complete at
+    // its last coefficient
+    t.parity = s.parity ^ s.part[0] ^ s.suffix[0];
+    t.rec0_negative = ({1'b0, s.coeff} < s.sign_count) ? s.sign_bits[4'd15 - s.coeff] : t.parity;
     t.rice_pending = 1'b1;
     t.last_prefix = s.prefix;
     t.last_suffix = s.suffix[3:0];
@@ -1055,12 +1065,14 @@ module hevc_residual
     end
   end
 
-  // level check, ITU-T H.265 clause 7.4.9.11: no coefficient magnitude above 32768
+  // level check, ITU-T H.265 clause 7.4.9.11: TransCoeffLevel in -32768 to 32767
   logic [24:0] remaining_level;
+  logic [24:0] level_limit;
   logic        level_error;
   assign remaining_level = {1'b0, state_q.rec0_value} + {3'd0, state_q.rec0_add} + {23'd0, state_q.last_base};
+  assign level_limit = state_q.rec0_negative ? 25'd32768 : 25'd32767;
   assign level_error = state_q.rec0_valid && (state_q.rec0_kind == REC_HEVC_COEFF_ABS_LEVEL_REMAINING)
-                       && (remaining_level > 25'd32768);
+                       && (remaining_level > level_limit);
 
   logic [23:0] record0_value;
   assign record0_value = state_q.rec0_value + {2'b00, state_q.rec0_add};

@@ -968,12 +968,15 @@ module hevc_syntax
 
       // errors end the slice; the first one found is kept
       if (running) begin
-        if (abort) begin
-          code_q <= abort_code;
-          state_q <= Q_FINISH;
-        end
-        else if (unit_error) begin
+        // A level error shows a cycle after its element, when the next bin can already be taken
+        // or cut short. The error goes ahead of a truncation of that bin, and its record is dropped.
+        if (unit_error) begin
           code_q <= ERR_MALFORMED;
+          state_q <= Q_FINISH;
+          seq_rec_valid_q <= 1'b0;
+        end
+        else if (abort) begin
+          code_q <= abort_code;
           state_q <= Q_FINISH;
         end
       end

@@ -8,6 +8,7 @@ module se_packer
   input  logic [31:0]  rec_data,
   output logic         rec_room,
   input  logic [1:0]   pipe,
+  input  logic         end_wait,
 
   output logic         se_out_valid,
   input  logic         se_out_ready,
@@ -81,7 +82,12 @@ module se_packer
   logic [3:0]   count;
   logic         pop;
   logic         load_output;
+  logic         end_held_q;
+  logic         write_step;
 
+  // A beat pushed while end_wait is high is written but not counted, so it cannot be popped before
+  // the wait ends. Only a failed slice's SLICE_END beat can arrive then.
+  assign write_step = (push | end_held_q) & ~end_wait;
   assign count = write_q - read_q;
   assign load_output = ~se_out_valid | se_out_ready;
   assign pop = load_output & (count != 4'd0);
@@ -100,9 +106,11 @@ module se_packer
     if (!rst_n_q) begin
       write_q <= 4'd0;
       read_q <= 4'd0;
+      end_held_q <= 1'b0;
     end
     else begin
-      if (push) begin
+      end_held_q <= (push | end_held_q) & end_wait;
+      if (write_step) begin
         write_q <= write_q + 4'd1;
       end
       if (pop) begin
@@ -154,7 +162,7 @@ module se_packer
   // takes at most the three beats left.
   logic [3:0] count_next;
 
-  assign count_next = count + {3'd0, push} - {3'd0, pop};
+  assign count_next = count + {3'd0, write_step} - {3'd0, pop};
 
   always_ff @(posedge gclk) begin
     if (!rst_n_q) begin

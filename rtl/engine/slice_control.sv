@@ -45,7 +45,9 @@ module slice_control
   output logic         reader_start,
   output logic [3:0]   reader_offset,
   output logic         reader_flush,
+  input  logic         reader_open,
   output logic         arith_clear,
+  output logic         end_wait,
 
   output logic         slice_busy,
   output logic         intake_busy
@@ -174,6 +176,7 @@ module slice_control
   end
 
   // running slice
+  logic       discard_q;
   logic       previous_valid_q;
   logic [5:0] previous_stream_q;
   logic       previous_hevc_q;
@@ -195,9 +198,14 @@ module slice_control
     end
   end
 
+  // A failed slice stays running until the end of its input has reached the reader, which keeps its
+  // ready bit open and holds its SLICE_END beat in the packer until then.
+  assign end_wait = reader_open & (discard_q | (done & error));
+
   always_ff @(posedge gclk) begin
     if (!rst_n_q) begin
       running_q <= 1'b0;
+      discard_q <= 1'b0;
       run_bank <= 1'b0;
       start <= 1'b0;
       dep_ok <= 1'b0;
@@ -212,17 +220,21 @@ module slice_control
       start <= promote;
       reader_flush <= done & error;
       arith_clear <= promote | done;
+      discard_q <= end_wait;
       if (promote) begin
         running_q <= 1'b1;
         run_bank <= loaded_bank_q;
         dep_ok <= previous_valid_q & previous_hevc_q & (previous_stream_q == loaded_q[0][12:7]) & ~previous_error_q;
       end
       else if (done) begin
-        running_q <= 1'b0;
+        running_q <= end_wait;
         previous_valid_q <= 1'b1;
         previous_stream_q <= desc0[12:7];
         previous_hevc_q <= ps0[0];
         previous_error_q <= error;
+      end
+      else if (discard_q) begin
+        running_q <= end_wait;
       end
     end
   end

@@ -204,11 +204,12 @@ module slice_dispatcher #(
       init_done_q <= 1'b0;
       case (state_q)
         STATE_IDLE: begin
-          // a slice chosen in the previous cycle has already left the queue
+          // a slice chosen in the previous cycle has already left the queue. the pending bit of a
+          // word just sent falls one edge after its done pulse, so it is not read in that cycle.
           if (take) begin
             grant_q <= take_owner;
             state_q <= STATE_SLICE_WAIT;
-          end else if (init_pending & all_idle_q) begin
+          end else if (init_pending & all_idle_q & ~init_done_q) begin
             grant_q <= ALL_ENGINES;
             state_q <= STATE_INIT_WAIT;
           end

@@ -57,7 +57,8 @@ module arith_tb;
     .bits_avail(bits_avail),
     .bits_end(bits_end),
     .bits_used(bits_used),
-    .active(reader_active)
+    .active(reader_active),
+    .input_open()
   );
 
   // decoder

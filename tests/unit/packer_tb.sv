@@ -32,6 +32,7 @@ module packer_tb;
     .rec_data(rec_data),
     .rec_room(rec_room),
     .pipe(pipe),
+    .end_wait(1'b0),
     .se_out_valid(se_out_valid),
     .se_out_ready(se_out_ready),
     .se_out_data(se_out_data),
