@@ -499,8 +499,8 @@ since static drop is linear in current. It is shared as 2.0% for the top grid, f
 engines' pins, and 0.4% inside the engine. SRAM power for IR uses estimates of 2.0 mW per 256x128,
 1.2 mW per 128x64 and 0.9 mW per 64x64 at 800 MHz, scaled by each instance's enable duty in the
 full-load run. The sign-off configuration takes one figure per memory type, so the highest duty of
-each type is used. In ``+test=workload`` these are 1.9% for the 256x128 memories, 0.6% for the
-context banks and 1.3% for the prefetch window (``make memory-duty``), which add 0.038, 0.007 and
+each type is used. In ``+test=workload`` these are 1.1% for the 256x128 memories, 0.6% for the
+context banks and 1.3% for the prefetch window (``make memory-duty``), which add 0.022, 0.007 and
 0.011 mW to each instance. The memories draw their current through few vias of their M4 pins, so
 each has M5 straps of its own at a 1.8 um pitch, joined to the M6 straps above.
 

@@ -27,7 +27,7 @@ model = ["rtl/macros/fakeram_256x128.v"]
 # the specification's SRAM power for the IR analysis, scaled by the highest enable duty of each
 # memory kind in the full-load run (make memory-duty); it is added to the macros' own Liberty power
 [power]
-macro_mw.fakeram_256x128 = 0.038
+macro_mw.fakeram_256x128 = 0.022
 macro_mw.fakeregfile_128x64 = 0.007
 macro_mw.fakeregfile_64x64 = 0.011
 
