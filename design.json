@@ -84,10 +84,7 @@
       "+test=wavefront",
       "+test=tiles_pcm",
       "+test=basic",
-      "+test=stress",
-      "+test=discard",
-      "+test=late_errors",
-      "+test=init_retry"
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2264,11 +2264,15 @@ module cabac_tb;
   endtask
 
   // slices of another set once this set's slices have ended
-  task automatic run_second_set(input string name);
-    int first_job;
+  task automatic switch_set(input string name);
     load_set(name);
     watchdog_cycles = cycle + watchdog_cycles;
     load_psets();
+  endtask
+
+  task automatic run_second_set(input string name);
+    int first_job;
+    switch_set(name);
     first_job = job_total;
     add_set_jobs();
     push_jobs(first_job, job_total);
@@ -2865,7 +2869,6 @@ module cabac_tb;
 
     case (test_name)
       "idle", "reset_clk", "reset_axil", "backpressure", "stress": set_name = "basic";
-      "discard", "late_errors", "init_retry": set_name = "discard";
       default: set_name = test_name;
     endcase
     load_set(set_name);
@@ -2880,7 +2883,12 @@ module cabac_tb;
       "two_busy": run_plain();
       "reset_clk": run_reset_clk();
       "reset_axil": run_reset_axil();
-      "errors": run_errors();
+      "errors": begin
+        run_errors();
+        switch_set("discard");
+        run_discard();
+        run_late_errors();
+      end
       "backpressure": run_backpressure();
       "wavefront": run_plain();
       "tiles_pcm": begin
@@ -2894,10 +2902,11 @@ module cabac_tb;
         run_wake();
         run_second_set("corners");
       end
-      "stress": run_stress();
-      "discard": run_discard();
-      "late_errors": run_late_errors();
-      "init_retry": run_init_retry();
+      "stress": begin
+        run_stress();
+        switch_set("discard");
+        run_init_retry();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE window_end_ns %0.3f", $realtime);
