@@ -9,11 +9,11 @@ and software programs the block over AXI4-Lite on ``axil_clk`` (400 MHz). What i
 and registers is specified in Interface of cabac_top. These notes add what the SoC needs to place,
 connect, time, power and program the block.
 
-The design is not signed off (see `Known limitations`_). The final layouts are those of run 7, in
-which the engine was built from commit ``930c47a`` and the top from commit ``9bd4650`` with its
-denser M8 and M9 grid. Pins, bumps and placements in these notes are generated from the final
-layout of the top. Timing, power and IR figures are of run 7 unless a table names another run, and
-each table names its source.
+The design is not signed off (see `Known limitations`_). The final layouts are those of run 8,
+built from commit ``db9de53``, with the top's grid of run 7. Pins, bumps and placements in these
+notes are generated from the final layout of the top, and run 8 did not move them. Power and IR
+figures are of run 8, at SS. The tables of clock arrivals, port budgets and slack, and of timing
+from the views, are of run 7's layouts, as each names, and were not measured again on run 8.
 
 Outline and floorplan
 ---------------------
@@ -482,20 +482,19 @@ listed in Interface of cabac_top (Registers).
 Power
 -----
 
-Power was measured at TT in the functional mode over the run proper of three testbench runs, full
-load (``+test=workload``, all six engines decoding), idle (``+test=idle``, init tables loaded, no
-slice queued) and two busy engines (``+test=two_busy``). The activity comes from a simulation
-without cell delays, so glitch power is left out. The engine's figures are those of engine 0 in the
-top's run. A busy engine is counted at those figures and an idle one at the idle figures.
+Power was measured at SS (0.63 V, 100 C) in the functional mode over the run proper of three
+testbench runs, full load (``+test=workload``, all six engines decoding), idle (``+test=idle``, init
+tables loaded, no slice queued) and two busy engines (``+test=two_busy``). The activity comes from a
+simulation without cell delays, so glitch power is left out. The engine's figures are those of
+engine 0 in the top's run. A busy engine is counted at those figures and an idle one at the idle
+figures.
 
-Full-load figures come from the sign-off ``power`` checks of the group runs of run 7, and the idle
+Full-load figures come from the sign-off ``power`` checks of the group runs of run 8, and the idle
 and two-busy figures from ``make power-share`` on the same layouts. The top's check counts each
-engine at the 21.17 mW of the engine's own run, and the top's own logic is its total less the
-six engines. In run 6 the top's check counted the engines at 0 W, in its power and in its IR drop,
-so the top's total and drop of run 6 left the engines' current out. The record Power and static IR
-drop of the final layouts (run 7), section Engine current in the top's grid, gives the details.
+engine at the 20.49 mW of the engine's own run, and the top's own logic is its total less the six
+engines.
 
-.. list-table:: Power of each level at TT (mW), run 7
+.. list-table:: Power of each level at SS (mW), run 8
    :header-rows: 1
 
    * - Level
@@ -505,21 +504,21 @@ drop of the final layouts (run 7), section Engine current in the top's grid, giv
      - Full load
    * - ``cabac_engine``, one copy
      - standard cells
-     - 0.099
-     - 5.692
-     - 5.485
+     - 0.473
+     - 5.002
+     - 4.833
    * - ``cabac_engine``, one copy
      - SRAM (estimate)
-     - 0.745
-     - 16.275
-     - 15.687
+     - 0.713
+     - 16.243
+     - 15.655
    * - ``cabac_top``, own logic
      - standard cells
-     - 3.908
-     - 5.702
-     - 6.734
+     - 1.548
+     - 2.956
+     - 3.680
 
-.. list-table:: Power of the block at TT (mW), sums of the table above
+.. list-table:: Power of the block at SS (mW), sums of the table above
    :header-rows: 1
 
    * - Part
@@ -527,65 +526,62 @@ drop of the final layouts (run 7), section Engine current in the top's grid, giv
      - Two busy engines
      - Full load
    * - standard cells, six engines and the top
-     - 4.503 (11.4% of full load)
-     - 17.482 (44.1%)
-     - 39.642
+     - 4.388 (13.4% of full load)
+     - 14.853 (45.5%)
+     - 32.678
    * - SRAM, 30 macros (estimate)
-     - 4.473
-     - 35.533
-     - 94.121
+     - 4.278
+     - 35.338
+     - 93.930
    * - total
-     - 8.976
-     - 53.015
-     - 133.763
+     - 8.666
+     - 50.191
+     - 126.608
 
-The idle and two-busy shares of standard-cell power meet their limits (15% and 45%). In the idle
-window no SRAM enable rises (``make idle-memories`` on the RTL of run 7).
+The idle share meets its limit (15%). The two-busy share misses its limit (45%) by 0.5 points
+(``signoff/pending``): an idle engine draws 0.473 mW, nearly all leakage, of which its 2,761 SLVT
+cells take 0.233 mW. In the idle window no SRAM enable rises (``make idle-memories`` on the RTL of
+run 8).
 
 The SRAM figures are estimates. The memories have a typical view only, and that view charges
 internal power on the memory's clock pins in every cycle in which the engine's gated clock runs,
 whatever the enables do. On top of it each instance gets the specification's estimate scaled by the
 highest enable duty of its type in the full-load run (Pilchuck-CABAC specification, Power and
-clock distribution). The duties were counted on the RTL and bench of run 7 (``make memory-duty``),
-and equal those counted before.
+clock distribution). The duties were counted on the RTL and bench of run 8 (``make memory-duty``).
 
-.. list-table:: SRAM figures per instance at full load (mW, TT), engine 0 of run 7
+.. list-table:: Enable duty per memory type at full load, engine 0 of run 8
    :header-rows: 1
 
    * - Memory
      - Per engine
-     - Typical view
-     - Estimate at 800 MHz, every cycle
+     - Estimate at 800 MHz, every cycle (mW)
      - Enable duty
-     - Added
+     - Added (mW)
    * - ``fakeram_256x128`` (init table, neighbour row)
      - 2
-     - 1.997
      - 2.0
-     - 1.9%
-     - 0.038
+     - 1.1%
+     - 0.022
    * - ``fakeregfile_128x64`` (context banks)
      - 2
-     - 3.864
      - 1.2
      - 0.6%
      - 0.007
    * - ``fakeregfile_64x64`` (prefetch window)
      - 1
-     - 3.865
      - 0.9
      - 1.3%
      - 0.011
 
-In the idle run the memories draw their leakage in the typical view (0.129 mW each) and the added
-estimate, since the engines' clocks are stopped.
+In the idle run the memories draw their leakage in the typical view and the added estimate, since
+the engines' clocks are stopped.
 
 Static IR drop is shared out as 0.4% of the supply inside the engine and 2.0% in the top grid at
 full load, and the sum must stay within 3% at 1.25 times full load. The full-load power behind it is
-21.17 mW per engine (15.69 mW of it the SRAM estimate) and 133.76 mW for the top, engines
+20.49 mW per engine (15.65 mW of it the SRAM estimate) and 126.61 mW for the top, engines
 included.
 
-.. list-table:: Static drop per rail, sign-off ``ir`` of the group runs of run 7 and ``make ir-restate``
+.. list-table:: Static drop per rail at SS, sign-off ``ir`` of the group runs of run 8 and ``make ir-restate``
    :header-rows: 1
 
    * - Rail
@@ -595,22 +591,24 @@ included.
      - Sum at 1.25 times full load
      - Limit at 1.25 times
    * - ``VDD``
-     - 0.294% (2.06 mV)
-     - 1.737% (12.2 mV)
-     - 2.031%
-     - 2.539%
+     - 0.363% (2.29 mV)
+     - 2.073% (13.1 mV)
+     - 2.436%
+     - 3.045%
      - 3%
    * - ``VSS``
-     - 0.246% (1.72 mV)
-     - 1.770% (12.4 mV)
-     - 2.017%
-     - 2.521%
+     - 0.304% (1.92 mV)
+     - 2.111% (13.3 mV)
+     - 2.415%
+     - 3.019%
      - 3%
 
-The engine's worst drop is at the prefetch window's macro. At the top the worst points are the
-engines' own supply terminals (``VDD`` at engine 1, ``VSS`` at engine 5), where the analysis takes
-in each engine's whole current (see `Known limitations`_). The top's own cells see at most 3.6 mV on
-``VDD`` and 3.2 mV on ``VSS``, at leaf clock buffers in the spine. Dynamic drop was not analysed.
+Both rails miss at 1.25 times full load, because the top's grid misses its share of 2.0%
+(``signoff/pending``). The grid is that of run 7, which held 1.737% and 1.770% at TT, and at SS the
+block draws more current (201 mA against 191 mA) from a supply 10% lower. The engine's worst drop
+is at the prefetch window's macro. At the top the worst points are the engines' own supply
+terminals (``VDD`` at engine 1, ``VSS`` at engine 5), where the analysis takes in each engine's whole
+current (see `Known limitations`_). Dynamic drop was not analysed.
 
 Programming
 -----------
@@ -778,6 +776,15 @@ Known limitations
        run that ended, since its rtl check does not end; it is the only open item of the top's
        whole run of the release run. Every other check of the engine passes in group runs, and the
        top counts each engine with the power of the engine's own group run.
+   * - ``cabac_top:ir``
+     - The top's grid drops 2.073% on ``VDD`` and 2.111% on ``VSS`` at full load at SS, over its
+       share of 2.0% (see `Power`_).
+   * - ``ir-restate``
+     - With the engine's drop, both rails exceed 3% at 1.25 times full load at SS (3.045% and
+       3.019%).
+   * - ``power-share``
+     - Two busy engines take 45.5% of full-load standard-cell power at SS, over 45%, through the
+       leakage of the idle engines' SLVT cells (see `Power`_).
 
 .. list-table:: Known weaknesses
    :header-rows: 1
@@ -789,41 +796,42 @@ Known limitations
    * - SRAM power is an estimate. The macros have a typical view only, and the added power rests on
        enable duties of the full-load run (see `Power`_). The memories are timed from the
        same view with 10% derates in place of 5%.
-     - SRAM power (94.1 mW of the block's 133.8 mW at full load), the IR figures that rest on it
-       and the memories' timing are estimates.
+     - SRAM power (93.9 mW of the block's 126.6 mW at full load at SS, run 8), the IR figures that
+       rest on it and the memories' timing are estimates.
    * - The drop analysis takes each engine's whole current in at its centre column, on the
        engine's M6 supply pins, although an engine draws its current over its whole width.
-     - The top's drop (1.737% on ``VDD`` and 1.770% on ``VSS``) is likely pessimistic. By how much
-       was not measured.
+     - The top's drop (2.073% on ``VDD`` and 2.111% on ``VSS`` at SS, run 8) is likely pessimistic.
+       By how much was not measured.
    * - The engine's rtl check leaves 19 compare points with combinational counterexamples, and
        does not name them.
      - Whether they are real differences or unreachable states is not shown by the sign-off. The
        engine's equivalence with its RTL rests on ``make equiv``.
-   * - Mutant testing passes its bars at both levels (29 of 30 in the engine and 26 of 30 at the
-       top, run 7) but leaves survivors (two in the engine, eight at the top). Each was argued
-       unable to change an output, by reasoning and by simulation, and none of the arguments is a
-       proof. The check's own proof did not try the top's survivors.
+   * - Mutant testing passes its bars at both levels (29 of 30 in the engine and 26 of 30 at
+       the top, run 8) but leaves survivors (two in the engine, the eight of runs 6 and 7 at the top). Engine
+       survivor 105 holds a reader flag that the mended RTL made redundant, shown by a k-induction
+       proof of the reader run outside the project; the others were argued unable to change an
+       output, by reasoning and by simulation, and none of those arguments is a proof.
      - A survivor that can change an output after all marks a fault that the testbench misses.
    * - No ATPG patterns were generated, and the fault coverage is not known.
      - The SoC's test program has no patterns for the block, and capture is not a signed-off mode.
    * - DRC is judged on a sample of windows (314 of 1,568 at the top, 44 of 216 in the engine), and
-       the markers in rules that stock blocks break too are not judged (264,830 in 15 rules at the
-       top and 20,311 in 11 rules in the engine, run 7).
+       the markers in rules that stock blocks break too are not judged (267,610 at the top and
+       20,189 in the engine, run 8).
      - DRC of the rest of the die is not shown.
    * - The kit has no antenna rules.
      - Antennas were not checked.
-   * - About 600 flip-flops of the top with a synchronous reset and no enable are clocked in each
-       cycle.
-     - Idle power is higher than needed. The shares are met, so they were left as they are.
+   * - About 740 flip-flops of the top with a synchronous reset and no enable are clocked in each
+       cycle (counted on the release run's top).
+     - Idle power is higher than needed. The idle share is met without them.
    * - Each pipe reserves two places per engine at its end, against a credit round trip of about
        10 cycles (Design review, row 25).
      - A far engine can send about 0.2 beats per cycle to a pipe. The packer's 8-beat buffer
        absorbs runs of skipped macroblocks, and the mixed workload meets its throughput.
    * - Throughput is bounded by the uneven load of the engines.
-     - The mixed workload gives 0.834 bins per cycle per engine in run 7, against 0.864 predicted
+     - The mixed workload gives 0.834 bins per cycle per engine in run 8, against 0.864 predicted
        and 0.75 required.
-   * - Power was measured at TT without glitches. Dynamic IR drop was not analysed.
-     - Power at SS or FF and peak current are not known.
+   * - Power was measured at SS without glitches. Dynamic IR drop was not analysed.
+     - Power at TT or FF and peak current are not known.
    * - The margin of the crossings between ``axil_clk`` and ``clk`` is not reported by itself.
      - An offset between the two clock pins is shown to be safe only up to 9 ps (see `Clocks`_).
    * - The testbench runs one phase of ``axil_clk``.

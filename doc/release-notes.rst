@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Run 8, after release 1.0
+------------------------
+
+Run 8 is not a release. It lays both levels out again from the RTL of commit ``db9de53`` and judges
+power, its shares and the static drop at SS, where the specification sets them (Runs, run 8). Its
+RTL mends six defects of release 1.0, each first shown by a directed case in the testbench:
+
+- An error slice sent SLICE_END before its input was taken, and closed its ready bit with input in
+  flight, so the DMA transfer of a failed last slice never completed.
+- Two or more error slices in a row with late input made the next slice decode another slice's
+  input, with no error.
+- Every init word was broadcast twice, and an INIT_WRITE taken during the repeat corrupted the
+  word before it in every engine.
+- An H.264 input that ended inside the engine start gave UNIT_START ``first_mb_in_slice`` + 1.
+- An HEVC coefficient level of +32768 gave no error.
+- A faulty HEVC level as the last element of a CTB was followed by an
+  ``end_of_slice_segment_flag`` record.
+
+The top is synthesized with registers of one enable sharing a clock gate of up to 256 bits, so
+that its free-running clock tree reaches 139 gates in place of 1,577.
+
+.. list-table:: Figures of run 8 (sign-off groups with command 1.6d and the own checks)
+   :header-rows: 1
+
+   * - Figure
+     - ``cabac_engine``
+     - ``cabac_top``
+   * - setup slack at SS, sign-off
+     - +69.5 ps
+     - +69.4 ps
+   * - hold slack at FF, sign-off
+     - +5.8 ps
+     - +11.5 ps
+   * - flat timing of both levels, setup at SS and hold at FF
+     -
+     - +66.3 ps and +7.3 ps
+   * - mixed-workload throughput
+     -
+     - 0.8344 bins per cycle per engine
+   * - power at full load, SS (SRAM estimate included)
+     - 20.49 mW
+     - 126.61 mW with six engines
+   * - static drop at full load at SS, VDD and VSS
+     - 0.363% and 0.304%
+     - 2.073% and 2.111% (missed, at most 2.0%)
+   * - their sums at 1.25 times full load
+     -
+     - 3.045% and 3.019% (missed, at most 3%)
+   * - idle and two-busy standard-cell power at SS
+     -
+     - 13.4% and 45.5% of full load (at most 15% and 45%; two busy missed)
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 26 of 30, 16 of 20
+   * - SLVT share
+     - 5.94%
+     - 1.02%
+
+Three targets are missed at SS and stand in the pending list with their cause: the top grid's
+drop (``cabac_top:ir``), the drop of both levels at 1.25 times full load (``ir-restate``), and the
+two-busy share (``power-share``), which the leakage of the engine's 2,761 SLVT cells carries over.
+The open items of release 1.0 stand as well. Engine survivor 105 of the mutant check holds a reader
+flag that the mends made redundant; a k-induction proof of the reader, run outside the project,
+shows it cannot change an output.
+
 Release 1.0
 -----------
 
@@ -49,7 +114,9 @@ Figures
 ~~~~~~~
 
 The figures of the release run, from group runs of the sign-off command 1.6d in a clean checkout
-and the project's own checks; they equal run 7's. The README gives each with its limit.
+and the project's own checks; they equal run 7's. The release run judged power and the static drop
+at TT, not at the specification's SS, so its power and drop figures are left out here; the shares
+at SS on its layouts come from run 8.
 
 .. list-table::
    :header-rows: 1
@@ -69,18 +136,9 @@ and the project's own checks; they equal run 7's. The README gives each with its
    * - mixed-workload throughput
      -
      - 0.8344 bins per cycle per engine
-   * - power at full load, TT (SRAM estimate included)
-     - 21.17 mW
-     - 133.76 mW with six engines
-   * - static drop at full load, VDD and VSS
-     - 0.294% and 0.246%
-     - 1.737% and 1.770%
-   * - their sums at 1.25 times full load
+   * - idle and two-busy standard-cell power at SS, measured in run 8 on these layouts
      -
-     - 2.539% and 2.521% (at most 3%)
-   * - idle and two-busy standard-cell power
-     -
-     - 11.4% and 44.1% of full load (at most 15% and 45%)
+     - 16.5% and 47.3% of full load (at most 15% and 45%, both missed)
    * - mutants caught, all and control
      - 29 of 30, 19 of 20
      - 26 of 30, 16 of 20

@@ -149,3 +149,23 @@ routing. The record named in the last column gives the paths, the diagnosis and 
      - 0
      - 8,227
      - `release 1.0 run <2026-12-22-release-1.0.rst>`_
+   * - 8
+     - ``cabac_engine``
+     - final, GDS, views
+     - +55.7
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 7,366
+     - `mended RTL, power at SS <2026-12-23-run-8.rst>`_
+   * - 8
+     - ``cabac_top``, 6 engines
+     - final, GDS, views
+     - +65.0
+     - 0
+     - +12.3
+     - none
+     - 0
+     - 7,934
+     - `mended RTL, power at SS <2026-12-23-run-8.rst>`_
