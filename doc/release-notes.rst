@@ -62,7 +62,8 @@ that its free-running clock tree reaches 139 gates in place of 1,577.
 Three targets are missed at SS and stand in the pending list with their cause: the top grid's
 drop (``cabac_top:ir``), the drop of both levels at 1.25 times full load (``ir-restate``), and the
 two-busy share (``power-share``), which the leakage of the engine's 2,761 SLVT cells carries over.
-The open items of release 1.0 stand as well. Engine survivor 105 of the mutant check holds a reader
+The open items of release 1.0 stand as well; a fifth try of the engine's rtl check on run 8 was
+stopped by the kernel at the machine's 48 GB, like the fourth. Engine survivor 105 of the mutant check holds a reader
 flag that the mends made redundant; a k-induction proof of the reader, run outside the project,
 shows it cannot change an output.
 

@@ -252,6 +252,14 @@ Own checks
    * - IR restated at 1.25 times full load
      - FAIL, 3.045% and 3.019% (``signoff/pending``, ``ir-restate``)
 
-Not run: a whole run of either level, and the engine's rtl check (its fourth try ran out of memory
-with the same command, and this session's groups left no 20 minutes of the whole machine for a
-fifth).
+The engine's rtl check, tried again
+-----------------------------------
+
+Once every group had ended, the engine's rtl check ran alone (``--only rtl -j 4``, with the
+engine's equivalence and early runs of CI beside it for their first minutes). Its ABC stage ended
+16 minutes in and left ``abc.cases`` with only its closing line, as before. The random runs then
+took the command's own process from 19 GB to the machine's 48 GB within four minutes, and the
+kernel stopped it 23 minutes in (exit 137), before ``points.txt``. It is the fifth attempt, and the
+``tool:`` row stays. ``make equiv`` proves the placed engine of run 8 equal to its RTL.
+
+Not run: a whole run of either level.
