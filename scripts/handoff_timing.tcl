@@ -44,15 +44,19 @@ proc outside_engines {objects} {
   }
 }
 set top_starts [concat [outside_engines [all_registers -clock_pins]] [all_inputs]]
-set top_ends [concat [outside_engines [all_registers -data_pins]] [all_outputs]]
+# clock gate enables are no register data pins, but their checks are paths of the top too
+set top_ends [concat [outside_engines [all_registers -data_pins]] [get_pins */ENA] [all_outputs]]
 
-# one line a kind of path: all, the top alone, into an engine and out of one
+# one line a kind of path: all, the top alone, into an engine, out of one, and each way between
+# the two clocks, whose margin bounds an offset between the clock pins
 set report [open $::env(OUT) w]
 foreach {side label} {max setup min hold} {
   foreach {kind options} [list all {} top [list -from $top_starts -to $top_ends] into [list -through $engine_inputs] \
-                              out_of [list -through $engine_outputs]] {
+                              out_of [list -through $engine_outputs] \
+                              axil_to_clk [list -from [get_clocks axil_clk] -to [get_clocks clk]] \
+                              clk_to_axil [list -from [get_clocks clk] -to [get_clocks axil_clk]]] {
     lassign [worst_path $side {*}$options] slack start end
-    puts $report [format "%-4s %-5s %-2s %-5s %-6s %8s  %s -> %s" $timing_level $SIGNOFF_MODE $corner $label $kind $slack $start $end]
+    puts $report [format "%-4s %-5s %-2s %-5s %-11s %8s  %s -> %s" $timing_level $SIGNOFF_MODE $corner $label $kind $slack $start $end]
   }
 }
 foreach {side label} {max setup min hold} {
