@@ -10,10 +10,8 @@ and registers is specified in Interface of cabac_top. These notes add what the S
 connect, time, power and program the block.
 
 The design is not signed off (see `Known limitations`_). The final layouts are those of run 8,
-built from commit ``db9de53``, with the top's grid of run 7. Pins, bumps and placements in these
-notes are generated from the final layout of the top, and run 8 did not move them. Power and IR
-figures are of run 8, at SS. The tables of clock arrivals, port budgets and slack, and of timing
-from the views, are of run 7's layouts, as each names, and were not measured again on run 8.
+built from commit ``db9de53``. Pins, bumps and placements in these notes are generated from the
+final layout of the top. Timing, power and IR figures are of run 8, at SS, with hold at FF.
 
 Outline and floorplan
 ---------------------
@@ -74,7 +72,7 @@ landing shapes on M9 that sit on every fourth M9 strap of the same rail, 50 um a
 strap, so the shapes of a rail form a 50 um grid. The ``VSS`` grid is offset from the ``VDD`` grid
 in both directions. The shapes, their count and their positions are listed in `Pin map`_.
 
-.. list-table:: Straps of the top in run 7 (from the top's floorplan settings)
+.. list-table:: Straps of the top (from the top's floorplan settings)
    :header-rows: 1
 
    * - Layer
@@ -124,8 +122,7 @@ Pins are placed on three edges of the die. The bitstream port lies on the west e
 spine's height, the pipe ports on the east edge within the spine's height, and the AXI4-Lite port,
 ``irq``, clocks, resets and test ports in a 60 um window centred on the north edge. West and east
 pins are on M4 and M6, north pins on M5 and M7. All signal pins are listed at the end of these notes
-(`Every signal pin`_), and the LEF of the hand-off views is the reference for the shapes. The
-tables are of the final top of run 7.
+(`Every signal pin`_), and the LEF of the hand-off views is the reference for the shapes.
 
 .. begin generated pin map
 
@@ -169,46 +166,46 @@ um with its origin at the lower left corner. It has 847 signal pins and 110 supp
    :header: Group, Port, Dir, Pins, Edge, Layers, Position
    :widths: 20 18 6 6 8 10 20
 
-   clocks and resets, ``axil_clk``, input, 1, north, M7, 252.304
-   clocks and resets, ``axil_rst_n``, input, 1, north, M5, 260.076
-   clocks and resets, ``clk``, input, 1, north, M7, 308.624
-   clocks and resets, ``rst_n``, input, 1, north, M7, 284.304
-   bitstream, ``bs_in_data``, input, 128, west, M4 and M6, 133.136 to 143.340
-   bitstream, ``bs_in_engine``, input, 3, west, M4 and M6, 135.952 to 136.208
-   bitstream, ``bs_in_first``, input, 1, west, M6, 136.080
-   bitstream, ``bs_in_last``, input, 1, west, M4, 136.044
-   bitstream, ``bs_in_ready``, output, 8, west, M4 and M6, 135.276 to 138.512
-   bitstream, ``bs_in_valid``, input, 1, west, M4, 138.444
-   pipes, ``se_out_data``, output, 512, east, M4 and M6, 119.724 to 159.376
-   pipes, ``se_out_engine``, output, 12, east, M4 and M6, 140.944 to 146.028
-   pipes, ``se_out_first``, output, 4, east, M4 and M6, 140.844 to 142.480
-   pipes, ``se_out_last``, output, 4, east, M4 and M6, 140.748 to 142.476
-   pipes, ``se_out_ready``, input, 32, east, M4 and M6, 140.652 to 145.424
-   pipes, ``se_out_valid``, output, 4, east, M4 and M6, 141.456 to 143.632
-   AXI4-Lite and interrupt, ``irq``, output, 1, north, M5, 251.052
-   AXI4-Lite and interrupt, ``s_axil_araddr``, input, 12, north, M5 and M7, 250.640 to 308.240
-   AXI4-Lite and interrupt, ``s_axil_arprot``, input, 3, north, M5 and M7, 253.260 to 308.112
-   AXI4-Lite and interrupt, ``s_axil_arready``, output, 1, north, M5, 254.316
-   AXI4-Lite and interrupt, ``s_axil_arvalid``, input, 1, north, M5, 254.124
-   AXI4-Lite and interrupt, ``s_axil_awaddr``, input, 12, north, M5 and M7, 250.512 to 255.760
-   AXI4-Lite and interrupt, ``s_axil_awprot``, input, 3, north, M5 and M7, 252.396 to 252.492
-   AXI4-Lite and interrupt, ``s_axil_awready``, output, 1, north, M5, 253.836
-   AXI4-Lite and interrupt, ``s_axil_awvalid``, input, 1, north, M5, 253.740
-   AXI4-Lite and interrupt, ``s_axil_bready``, input, 1, north, M7, 254.864
-   AXI4-Lite and interrupt, ``s_axil_bresp``, output, 2, north, M5 and M7, 257.196 to 258.960
-   AXI4-Lite and interrupt, ``s_axil_bvalid``, output, 1, north, M7, 255.120
-   AXI4-Lite and interrupt, ``s_axil_rdata``, output, 32, north, M5 and M7, 251.148 to 256.620
-   AXI4-Lite and interrupt, ``s_axil_rready``, input, 1, north, M5, 255.084
-   AXI4-Lite and interrupt, ``s_axil_rresp``, output, 2, north, M5 and M7, 257.296 to 259.308
-   AXI4-Lite and interrupt, ``s_axil_rvalid``, output, 1, north, M5, 255.372
-   AXI4-Lite and interrupt, ``s_axil_wdata``, input, 32, north, M5 and M7, 249.516 to 253.840
-   AXI4-Lite and interrupt, ``s_axil_wready``, output, 1, north, M7, 253.712
-   AXI4-Lite and interrupt, ``s_axil_wstrb``, input, 4, north, M5 and M7, 252.176 to 254.224
-   AXI4-Lite and interrupt, ``s_axil_wvalid``, input, 1, north, M5, 253.644
-   test, ``scan_en``, input, 1, north, M5, 272.076
-   test, ``scan_in``, input, 9, north, M5 and M7, 249.104 to 253.328
-   test, ``scan_out``, output, 9, north, M5 and M7, 291.564 to 309.036
-   test, ``test_mode``, input, 1, north, M7, 264.464
+   clocks and resets, ``axil_clk``, input, 1, north, M5, 252.972
+   clocks and resets, ``axil_rst_n``, input, 1, north, M7, 249.104
+   clocks and resets, ``clk``, input, 1, north, M7, 277.264
+   clocks and resets, ``rst_n``, input, 1, north, M5, 249.228
+   bitstream, ``bs_in_data``, input, 128, west, M4 and M6, 128.748 to 151.312
+   bitstream, ``bs_in_engine``, input, 3, west, M4 and M6, 132.300 to 132.752
+   bitstream, ``bs_in_first``, input, 1, west, M4, 150.732
+   bitstream, ``bs_in_last``, input, 1, west, M4, 129.996
+   bitstream, ``bs_in_ready``, output, 8, west, M4 and M6, 131.728 to 134.288
+   bitstream, ``bs_in_valid``, input, 1, west, M4, 132.492
+   pipes, ``se_out_data``, output, 512, east, M4 and M6, 119.916 to 159.376
+   pipes, ``se_out_engine``, output, 12, east, M4 and M6, 142.224 to 147.660
+   pipes, ``se_out_first``, output, 4, east, M4 and M6, 147.756 to 148.240
+   pipes, ``se_out_last``, output, 4, east, M4 and M6, 147.852 to 148.236
+   pipes, ``se_out_ready``, input, 32, east, M4 and M6, 142.476 to 146.960
+   pipes, ``se_out_valid``, output, 4, east, M6, 146.064 to 147.856
+   AXI4-Lite and interrupt, ``irq``, output, 1, north, M5, 249.132
+   AXI4-Lite and interrupt, ``s_axil_araddr``, input, 12, north, M5 and M7, 254.700 to 308.624
+   AXI4-Lite and interrupt, ``s_axil_arprot``, input, 3, north, M5 and M7, 253.200 to 308.496
+   AXI4-Lite and interrupt, ``s_axil_arready``, output, 1, north, M7, 252.816
+   AXI4-Lite and interrupt, ``s_axil_arvalid``, input, 1, north, M5, 253.260
+   AXI4-Lite and interrupt, ``s_axil_awaddr``, input, 12, north, M5 and M7, 253.068 to 259.472
+   AXI4-Lite and interrupt, ``s_axil_awprot``, input, 3, north, M5 and M7, 253.164 to 253.584
+   AXI4-Lite and interrupt, ``s_axil_awready``, output, 1, north, M5, 252.876
+   AXI4-Lite and interrupt, ``s_axil_awvalid``, input, 1, north, M5, 253.452
+   AXI4-Lite and interrupt, ``s_axil_bready``, input, 1, north, M7, 249.232
+   AXI4-Lite and interrupt, ``s_axil_bresp``, output, 2, north, M5, 249.324 to 249.996
+   AXI4-Lite and interrupt, ``s_axil_bvalid``, output, 1, north, M7, 249.360
+   AXI4-Lite and interrupt, ``s_axil_rdata``, output, 32, north, M5 and M7, 249.420 to 255.376
+   AXI4-Lite and interrupt, ``s_axil_rready``, input, 1, north, M5, 250.284
+   AXI4-Lite and interrupt, ``s_axil_rresp``, output, 2, north, M5, 250.380 to 254.796
+   AXI4-Lite and interrupt, ``s_axil_rvalid``, output, 1, north, M7, 250.384
+   AXI4-Lite and interrupt, ``s_axil_wdata``, input, 32, north, M5 and M7, 250.476 to 253.968
+   AXI4-Lite and interrupt, ``s_axil_wready``, output, 1, north, M5, 252.204
+   AXI4-Lite and interrupt, ``s_axil_wstrb``, input, 4, north, M5 and M7, 252.492 to 254.096
+   AXI4-Lite and interrupt, ``s_axil_wvalid``, input, 1, north, M5, 252.300
+   test, ``scan_en``, input, 1, north, M5, 270.828
+   test, ``scan_in``, input, 9, north, M5 and M7, 252.304 to 253.328
+   test, ``scan_out``, output, 9, north, M5 and M7, 306.060 to 309.036
+   test, ``test_mode``, input, 1, north, M5, 270.348
 
 .. list-table:: Supply pins (bump landing shapes, centres in um)
    :header-rows: 1
@@ -262,23 +259,36 @@ phase of the divider is timed the same way. The testbench runs the phase in whic
 rises with the first edge of ``clk``. The constraints assume a 50% duty cycle on both clocks and
 keep 35 ps of setup and 10 ps of hold uncertainty, which is all the margin they hold for jitter.
 
-An offset between the two pins comes straight off the crossing paths, in setup one way and in hold
-the other. The margin of the crossings was not reported by itself, and the timing report gives the
-worst path of each register input only. Every setup path of the top has at least +79.6 ps at SS in
-run 7 (from ``bs_in_engine[0]``), so ``axil_clk`` must not lead ``clk`` at the pins by more than
-79 ps. The worst reported setup crossing, from ``u_regs.ack_toggle_q`` (``clk``) to
-``u_axil_slave.rdata_q[25]`` (``axil_clk``), has +96.7 ps. Every hold path of the top has at least
-+9.9 ps at FF (a scan path in the crossbar), so an offset of up to 9 ps either way is shown to be
-safe. At the registers whose worst hold path is a crossing the report gives +34.3 ps (``axil_clk``
-to ``clk``) and +112.1 ps (``clk`` to ``axil_clk``), which suggests more room but does not prove
-it.
+An offset between the two pins comes straight off the paths between the clocks. When ``axil_clk``
+leads ``clk``, paths from ``axil_clk`` to ``clk`` lose hold margin and paths from ``clk`` to
+``axil_clk`` lose setup margin, and when it lags, the other two lose. ``make handoff-timing``
+reports the worst path of each kind on run 8, with the engines as their views and flat alike:
 
-Inside the block the two trees are balanced to within 3.9 ps of each other (``clk`` 3.9 ps earlier
-at SS and 1.8 ps later at FF, run 7). The port budgets count from each tree's mean arrival at the
+.. list-table:: Worst paths between the two clocks in the functional mode, run 8
+   :header-rows: 1
+
+   * - Paths
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+     - Offset that takes the margin
+   * - ``axil_clk`` to ``clk``
+     - +404.3 (``u_axil_slave.req_toggle_q`` to ``u_regs.cmd_wdata_q[22]``)
+     - +29.7 (``u_axil_slave.req_wstrb_q[3]`` to ``u_regs.cmd_wstrb_q[3]``)
+     - ``axil_clk`` leading by 29.7 ps (hold), lagging by 404.3 ps (setup)
+   * - ``clk`` to ``axil_clk``
+     - +139.7 (``u_regs.ack_toggle_q`` to ``u_axil_slave.rdata_q[17]``)
+     - +128.9 (``u_clk_reset/stage4_q`` to ``u_axil_slave.bresp_q[0]``)
+     - ``axil_clk`` leading by 139.7 ps (setup), lagging by 128.9 ps (hold)
+
+``axil_clk`` may therefore lead ``clk`` at the pins by at most 29 ps and lag it by at most 128 ps.
+Both bounds come on top of the 35 ps and 10 ps of uncertainty, which stay reserved for jitter.
+
+Inside the block the ``axil_clk`` tree reaches its registers 6.8 ps after the ``clk`` tree at SS
+and 12.3 ps after it at FF (run 8). The port budgets count from each tree's mean arrival at the
 top's registers (the reference edge), and the SoC's registers that talk to the block must be clocked
 at it. The hand-off Liberty views carry the insertion delay as clock-tree arcs of each clock pin.
 
-.. list-table:: Clock arrival at the top's registers (ps after the clock pin), run 7
+.. list-table:: Clock arrival at the top's registers (ps after the clock pin), run 8
    :header-rows: 1
 
    * - Clock
@@ -291,53 +301,53 @@ at it. The hand-off Liberty views carry the insertion delay as clock-tree arcs o
    * - ``clk``
      - SS
      - 11,041
-     - 562.6
-     - 548.4
-     - 577.1
-     - 28.8
+     - 511.8
+     - 486.4
+     - 529.9
+     - 43.5
    * - ``axil_clk``
      - SS
      - 155
-     - 566.5
-     - 561.1
-     - 570.3
-     - 9.2
+     - 518.5
+     - 516.6
+     - 522.1
+     - 5.5
    * - ``clk``
      - TT
      - 
-     - 406.7
+     - 363.0
      - 
      - 
      - 
    * - ``axil_clk``
      - TT
      - 
-     - 408.6
+     - 374.4
      - 
      - 
      - 
    * - ``clk``
      - FF
      - 11,041
-     - 318.3
-     - 306.2
-     - 328.0
-     - 21.8
+     - 280.1
+     - 263.1
+     - 290.3
+     - 27.2
    * - ``axil_clk``
      - FF
      - 155
-     - 316.5
-     - 312.9
-     - 320.3
-     - 7.5
+     - 292.4
+     - 290.9
+     - 299.6
+     - 8.7
 
-SS and FF rows come from the clock report (``make clock-report``) on run 7, with the top alone and
-the engines through their timing views. TT means come from the sign-off group run of run 7, which
-gives no spread. The ``clk`` tree reaches the engines' clock pins at 286.9 ps (SS), and the flops
-inside the engines land at 558.9 ps on average, between 21.0 ps before and 20.7 ps after the top's
-mean (flat clock report, run 7). The registers on port paths lie within 14.3 ps of the mean for
-``clk`` (741 registers, at most 62.5 ps) and within 5.4 ps for ``axil_clk`` (105 registers, at
-most 125 ps) at SS (sign-off clocks check, group run of run 7).
+SS and FF rows come from the clock report (``make clock-report``) on run 8, with the top alone and
+the engines through their timing views. TT means come from the sign-off group run of run 8, which
+gives no spread. The ``clk`` tree reaches the engines' clock pins at 246.2 ps (SS), and the flops
+inside the engines land at 493.3 ps on average, between 38.1 ps before and 10.9 ps after the top's
+mean (flat clock report, run 8). The registers on port paths lie within 9.8 ps of the mean for
+``clk`` (742 registers, at most 62.5 ps) and within 3.2 ps for ``axil_clk`` (105 registers, at
+most 125 ps) at SS (sign-off clocks check, group run of run 8).
 
 In the ``shift`` mode both clock ports carry the same 10 ns shift clock.
 
@@ -361,7 +371,7 @@ Both resets are active low and may be asserted and released asynchronously. Each
 synchronizer in its domain that takes both edges at a clock edge. Two cycles after the pin falls
 the domain's ready and valid outputs are forced low, and one cycle later its logic is in reset. On
 release the logic leaves reset first and the ports open one cycle later. The pin-to-synchronizer
-wire is bounded at 625 ps inside the block (+400.0 ps at SS on ``rst_n``, run 7). The clock of a
+wire is bounded at 625 ps inside the block (+283.4 ps at SS on ``rst_n``, run 8). The clock of a
 domain must run for at least four cycles while its reset is low. A full reset holds both pins low
 for at least eight ``clk`` cycles and releases ``axil_rst_n`` no later than ``rst_n``.
 
@@ -394,7 +404,7 @@ minimum is 0, so an input may change at the reference edge, and an output holds 
 reference edge for at least its hold slack. The analysis drives the inputs from a BUFx2 cell and
 loads the outputs with 5 fF.
 
-.. list-table:: Port budgets and slack in the functional mode, run 7
+.. list-table:: Port budgets and slack in the functional mode, run 8
    :header-rows: 1
 
    * - Ports
@@ -405,46 +415,46 @@ loads the outputs with 5 fF.
    * - ``bs_in_valid``, ``bs_in_data``, ``bs_in_engine``, ``bs_in_first``, ``bs_in_last``
      - ``clk``
      - 680 ps to the pin
-     - +79.6 (``bs_in_engine[0]``)
-     - +16.8 (``bs_in_data[18]``)
+     - +90.3 (``bs_in_engine[1]``)
+     - +27.2 (``bs_in_engine[1]``)
    * - ``bs_in_ready``
      - ``clk``
      - 680 ps from the pin
-     - +149.3 (``bs_in_ready[4]``)
-     - +66.6 (``bs_in_ready[6]``)
+     - +162.6 (``bs_in_ready[2]``)
+     - +114.7 (``bs_in_ready[6]``)
    * - ``se_out_ready``
      - ``clk``
      - 500 ps to the pin
-     - +91.6 (``se_out_ready[28]``)
-     - +38.2 (``se_out_ready[5]``)
+     - +106.4 (``se_out_ready[13]``)
+     - +34.9 (``se_out_ready[17]``)
    * - ``se_out_valid``, ``se_out_data``, ``se_out_engine``, ``se_out_first``, ``se_out_last``
      - ``clk``
      - 500 ps from the pin
-     - +288.3 (``se_out_first[2]``)
-     - +65.2 (``se_out_data[510]``)
+     - +248.2 (``se_out_first[1]``)
+     - +56.1 (``se_out_first[0]``)
    * - ``s_axil_*`` inputs
      - ``axil_clk``
      - 1.25 ns to the pin
-     - +776.4 (``s_axil_arvalid``)
-     - +15.4 (``s_axil_araddr[11]``)
+     - +690.1 (``s_axil_wvalid``)
+     - +68.8 (``s_axil_wdata[6]``)
    * - ``s_axil_*`` outputs, ``irq``
      - ``axil_clk``
      - 1.25 ns from the pin
-     - +557.7 (``s_axil_rdata[8]``)
-     - +97.9 (``s_axil_rdata[17]``)
+     - +390.6 (``s_axil_bvalid``)
+     - +137.3 (``s_axil_awready``)
    * - ``rst_n``, ``axil_rst_n``
      - none
      - asynchronous
-     - +400.0 against the 625 ps bound (``rst_n``)
+     - +283.4 against the 625 ps bound (``rst_n``)
      - no hold check
 
-The slack comes from the timing reports of the sign-off group run of run 7 (the top alone, engines
+The slack comes from the timing reports of the sign-off group run of run 8 (the top alone, engines
 through their timing views, extracted wires, 5% OCV). The worst setup slack of an output group is
 its worst path to a port. The report lists one path per register input, so the figure of an input
 group is the worst register input whose worst path starts at that group, and a path from the group
 that is hidden behind a worse path to the same register is not counted. Flat timing of the six
-engines and the top passes with +43.9 ps of setup at SS and +7.5 ps of hold at FF
-(``make flat-timing`` on run 7).
+engines and the top passes with +66.3 ps of setup at SS and +7.3 ps of hold at FF
+(``make flat-timing`` on run 8).
 
 Bitstream port (DMA)
 ~~~~~~~~~~~~~~~~~~~~
@@ -604,8 +614,7 @@ included.
      - 3%
 
 Both rails miss at 1.25 times full load, because the top's grid misses its share of 2.0%
-(``signoff/pending``). The grid is that of run 7, which held 1.737% and 1.770% at TT, and at SS the
-block draws more current (201 mA against 191 mA) from a supply 10% lower. The engine's worst drop
+(``signoff/pending``). At SS the block draws 201 mA from a supply of 0.63 V. The engine's worst drop
 is at the prefetch window's macro. At the top the worst points are the engines' own supply
 terminals (``VDD`` at engine 1, ``VSS`` at engine 5), where the analysis takes in each engine's whole
 current (see `Known limitations`_). Dynamic drop was not analysed.
@@ -701,9 +710,9 @@ Timing from the views
 ``make handoff-timing`` times the top twice from the hand-off views, once with the six engines as
 their Liberty models and once flat with the engines' netlists and parasitics, in the timer (OpenSTA).
 Each corner runs in a session of its own, setup at SS and hold at FF. The figures are those of the
-final layouts of run 7.
+final layouts of run 8.
 
-.. list-table:: Worst slack in the functional mode, run 7
+.. list-table:: Worst slack in the functional mode, run 8
    :header-rows: 1
 
    * - Paths
@@ -711,45 +720,46 @@ final layouts of run 7.
      - Flat (ps)
      - Worst path
    * - all, setup at SS
-     - +81.0
-     - +34.7
-     - models ``bs_in_engine[0]`` to ``u_inbound.beat_valid_q``, flat inside ``g_engine[0]``
-       (``u_cu.state_q[218]`` to ``u_residual.state_q[358]``)
+     - +64.8
+     - +55.6
+     - models ``done_q[0]`` to the enable of ``clockgate$_103``, flat inside ``g_engine[3]``
+       (``u_syntax.u_h264.st[320]`` to ``u_syntax.u_h264.st[356]``)
    * - the top's own, setup at SS
-     - +81.0
-     - +81.0
-     - ``bs_in_engine[0]`` to ``u_inbound.beat_valid_q``
+     - +64.8
+     - +64.8
+     - ``done_q[0]`` to the enable of ``clockgate$_103``
    * - into an engine, setup at SS
-     - +119.1
-     - +119.7
-     - ``g_engine[3]`` scan out to ``g_engine[4]`` scan in, chain 5
+     - +93.0
+     - +92.9
+     - ``u_dispatcher.desc_valid_q[5]`` to ``g_engine[5]`` ``desc_valid``
    * - out of an engine, setup at SS
-     - +113.2
-     - +113.8
-     - ``g_engine[4]`` ``desc_ready`` to ``u_dispatcher.desc_data_q[15]``
+     - +97.0
+     - +97.7
+     - ``g_engine[1]`` ``scan_out[0]`` to ``g_engine[2]`` ``scan_in[0]``
    * - all, hold at FF
-     - +10.3
-     - +8.0
-     - models ``u_xbar.intake_beat_q[68]`` to ``u_xbar.intake_beat_q[45]/SI``, flat inside
-       ``g_engine[1]`` (``tskip_q`` to ``u_slice_control.ps1[29]/SI``)
+     - +12.4
+     - +7.5
+     - models ``u_inbound.engine_data_q[308]`` to ``u_regs.ack_rdata_q[26]/SI``, flat inside
+       ``g_engine[0]`` (``u_syntax.u_hevc.u_cu.state_q[338]`` to ``state_q[337]/SI``)
    * - the top's own, hold at FF
-     - +10.3
-     - +10.3
-     - ``u_xbar.intake_beat_q[68]`` to ``u_xbar.intake_beat_q[45]/SI``
+     - +12.4
+     - +12.4
+     - ``u_inbound.engine_data_q[308]`` to ``u_regs.ack_rdata_q[26]/SI``
    * - into an engine, hold at FF
-     - +57.6
-     - +57.6
-     - ``u_inbound.engine_data_q[126]`` to ``g_engine[0]`` ``bs_in_data[126]``
+     - +63.3
+     - +63.3
+     - ``u_inbound.engine_data_q[308]`` to ``g_engine[2]`` ``bs_in_data[52]``
    * - out of an engine, hold at FF
-     - +30.0
-     - +29.9
-     - ``g_engine[2]`` ``se_out_data[64]`` to ``u_xbar.intake_beat_q[330]``
+     - +28.9
+     - +28.7
+     - ``g_engine[2]`` ``se_out_data[81]`` to ``u_xbar.intake_beat_q[347]``
 
-The models agree with flat timing on the top's own paths, and within 0.6 ps across the engine
+The models agree with flat timing on the top's own paths, and within 0.7 ps across the engine
 boundaries. Paths inside the engines are not in the models, and they are the worst of the flat run
-at both corners. This timer reads the engine's worst setup path 9.2 ps below the project's flat
-timing script (+34.7 ps against +43.9 ps), which reads the same netlists and parasitics in the
-layout tool; hold agrees. The sign-off command gives +52.8 ps on the engine alone.
+at both corners. The flat run here reads the hand-off SPEF, which the layout tool extracted, while
+the project's flat timing script reads the sign-off's extraction. It gives the engine's worst setup
+path 10.7 ps less (+55.6 ps against +66.3 ps), and hold within 0.2 ps. The sign-off command gives
++69.5 ps of setup on the engine alone.
 
 Known limitations
 -----------------
@@ -761,10 +771,9 @@ Known limitations
      - What it means
    * - ``cabac_engine:record``
      - No whole run of the engine ends on the project's machine. Every whole run of the engine holds
-       its rtl check, whose random runs take the command's own process past 44 GB of the 47 GB
-       (run 7) and to 49 GB with command 1.6d (release run). The engine's group runs recorded
-       their figures, but the record check compares them only in a whole run. The top's whole run
-       of the release run ended and recorded its figures.
+       its rtl check, whose random runs take the command's own process past the machine's 47 GB.
+       The engine's group runs recorded their figures, but the record check compares them only in
+       a whole run.
    * - ``cabac_engine:rtl``
      - The engine's check of its RTL does not end. Its proof leaves 77 compare points to its last
        stage, proves 58 of them and finds combinational counterexamples for the other 19. The
@@ -773,9 +782,8 @@ Known limitations
        is proved equal to the synthesized one, and the rtl check of the top passes.
    * - ``cabac_top:levels``
      - The check that the top's levels are signed off stays open because the engine has no whole
-       run that ended, since its rtl check does not end; it is the only open item of the top's
-       whole run of the release run. Every other check of the engine passes in group runs, and the
-       top counts each engine with the power of the engine's own group run.
+       run that ended, since its rtl check does not end. Every other check of the engine passes in
+       group runs, and the top counts each engine with the power of the engine's own group run.
    * - ``cabac_top:ir``
      - The top's grid drops 2.073% on ``VDD`` and 2.111% on ``VSS`` at full load at SS, over its
        share of 2.0% (see `Power`_).
@@ -820,8 +828,9 @@ Known limitations
      - DRC of the rest of the die is not shown.
    * - The kit has no antenna rules.
      - Antennas were not checked.
-   * - About 740 flip-flops of the top with a synchronous reset and no enable are clocked in each
-       cycle (counted on the release run's top).
+   * - 560 flip-flops of the top are on the free-running ``clk`` tree and clocked in every cycle,
+       345 of them with a synchronous reset and no enable (run 8's top, traced from the ``clk`` pin
+       through the tree's buffers to the first clock gate).
      - Idle power is higher than needed. The idle share is met without them.
    * - Each pipe reserves two places per engine at its end, against a credit round trip of about
        10 cycles (Design review, row 25).
@@ -832,8 +841,6 @@ Known limitations
        and 0.75 required.
    * - Power was measured at SS without glitches. Dynamic IR drop was not analysed.
      - Power at TT or FF and peak current are not known.
-   * - The margin of the crossings between ``axil_clk`` and ``clk`` is not reported by itself.
-     - An offset between the two clock pins is shown to be safe only up to 9 ps (see `Clocks`_).
    * - The testbench runs one phase of ``axil_clk``.
      - The other phase is covered by timing only.
    * - A CI run with the mutants of both levels took 8,407 s, well past the aim of 20 minutes.
@@ -853,852 +860,852 @@ Written by ``scripts/pin_map.py`` from ``build/cabac_top/6_final.def``.
    :header: Port, Dir, Edge, Layer, x, y
    :widths: 30 10 10 10 20 20
 
-   axil_clk, input, north, M7, 252.304, 279.146
-   axil_rst_n, input, north, M5, 260.076, 279.138
-   clk, input, north, M7, 308.624, 279.146
-   rst_n, input, north, M7, 284.304, 279.146
-   bs_in_data[0], input, west, M4, 0.042, 141.132
-   bs_in_data[1], input, west, M4, 0.042, 141.324
-   bs_in_data[2], input, west, M4, 0.042, 141.228
-   bs_in_data[3], input, west, M6, 0.035, 141.200
-   bs_in_data[4], input, west, M6, 0.035, 141.328
-   bs_in_data[5], input, west, M6, 0.035, 141.072
-   bs_in_data[6], input, west, M6, 0.035, 133.392
-   bs_in_data[7], input, west, M6, 0.035, 133.136
-   bs_in_data[8], input, west, M4, 0.042, 133.164
-   bs_in_data[9], input, west, M4, 0.042, 133.356
-   bs_in_data[10], input, west, M4, 0.042, 133.260
-   bs_in_data[11], input, west, M6, 0.035, 133.264
-   bs_in_data[12], input, west, M4, 0.042, 142.284
-   bs_in_data[13], input, west, M4, 0.042, 142.092
-   bs_in_data[14], input, west, M6, 0.035, 142.096
-   bs_in_data[15], input, west, M4, 0.042, 142.188
-   bs_in_data[16], input, west, M6, 0.035, 141.968
-   bs_in_data[17], input, west, M4, 0.042, 141.996
-   bs_in_data[18], input, west, M6, 0.035, 139.664
-   bs_in_data[19], input, west, M4, 0.042, 139.692
-   bs_in_data[20], input, west, M6, 0.035, 139.536
-   bs_in_data[21], input, west, M4, 0.042, 139.596
-   bs_in_data[22], input, west, M4, 0.042, 139.500
-   bs_in_data[23], input, west, M4, 0.042, 139.404
-   bs_in_data[24], input, west, M4, 0.042, 137.964
-   bs_in_data[25], input, west, M4, 0.042, 137.868
-   bs_in_data[26], input, west, M4, 0.042, 137.772
-   bs_in_data[27], input, west, M6, 0.035, 137.872
-   bs_in_data[28], input, west, M6, 0.035, 137.744
-   bs_in_data[29], input, west, M4, 0.042, 137.676
-   bs_in_data[30], input, west, M4, 0.042, 134.412
-   bs_in_data[31], input, west, M4, 0.042, 134.316
-   bs_in_data[32], input, west, M4, 0.042, 134.508
-   bs_in_data[33], input, west, M6, 0.035, 134.416
-   bs_in_data[34], input, west, M6, 0.035, 134.544
-   bs_in_data[35], input, west, M4, 0.042, 134.604
-   bs_in_data[36], input, west, M4, 0.042, 134.124
-   bs_in_data[37], input, west, M4, 0.042, 133.932
-   bs_in_data[38], input, west, M6, 0.035, 134.032
-   bs_in_data[39], input, west, M6, 0.035, 134.160
-   bs_in_data[40], input, west, M4, 0.042, 134.028
-   bs_in_data[41], input, west, M4, 0.042, 134.220
-   bs_in_data[42], input, west, M6, 0.035, 140.432
-   bs_in_data[43], input, west, M4, 0.042, 140.268
-   bs_in_data[44], input, west, M6, 0.035, 140.304
-   bs_in_data[45], input, west, M4, 0.042, 140.364
-   bs_in_data[46], input, west, M4, 0.042, 140.460
-   bs_in_data[47], input, west, M4, 0.042, 140.556
-   bs_in_data[48], input, west, M6, 0.035, 137.232
-   bs_in_data[49], input, west, M4, 0.042, 137.100
-   bs_in_data[50], input, west, M4, 0.042, 137.292
-   bs_in_data[51], input, west, M4, 0.042, 137.004
-   bs_in_data[52], input, west, M4, 0.042, 137.196
-   bs_in_data[53], input, west, M6, 0.035, 137.104
-   bs_in_data[54], input, west, M4, 0.042, 139.980
-   bs_in_data[55], input, west, M4, 0.042, 139.884
-   bs_in_data[56], input, west, M6, 0.035, 139.920
-   bs_in_data[57], input, west, M4, 0.042, 139.788
-   bs_in_data[58], input, west, M6, 0.035, 139.792
-   bs_in_data[59], input, west, M6, 0.035, 140.048
-   bs_in_data[60], input, west, M4, 0.042, 138.732
-   bs_in_data[61], input, west, M4, 0.042, 138.828
-   bs_in_data[62], input, west, M4, 0.042, 138.540
-   bs_in_data[63], input, west, M6, 0.035, 138.640
-   bs_in_data[64], input, west, M6, 0.035, 138.768
-   bs_in_data[65], input, west, M4, 0.042, 138.636
-   bs_in_data[66], input, west, M6, 0.035, 143.120
-   bs_in_data[67], input, west, M4, 0.042, 143.052
-   bs_in_data[68], input, west, M6, 0.035, 143.248
-   bs_in_data[69], input, west, M4, 0.042, 143.148
-   bs_in_data[70], input, west, M4, 0.042, 143.244
-   bs_in_data[71], input, west, M4, 0.042, 143.340
-   bs_in_data[72], input, west, M6, 0.035, 134.928
-   bs_in_data[73], input, west, M6, 0.035, 134.800
-   bs_in_data[74], input, west, M4, 0.042, 134.892
-   bs_in_data[75], input, west, M6, 0.035, 135.056
-   bs_in_data[76], input, west, M4, 0.042, 134.796
-   bs_in_data[77], input, west, M4, 0.042, 134.988
-   bs_in_data[78], input, west, M4, 0.042, 135.372
-   bs_in_data[79], input, west, M6, 0.035, 135.312
-   bs_in_data[80], input, west, M4, 0.042, 135.564
-   bs_in_data[81], input, west, M6, 0.035, 135.568
-   bs_in_data[82], input, west, M4, 0.042, 135.660
-   bs_in_data[83], input, west, M6, 0.035, 135.824
-   bs_in_data[84], input, west, M6, 0.035, 142.864
-   bs_in_data[85], input, west, M4, 0.042, 142.668
-   bs_in_data[86], input, west, M4, 0.042, 142.764
-   bs_in_data[87], input, west, M6, 0.035, 142.736
-   bs_in_data[88], input, west, M4, 0.042, 142.860
-   bs_in_data[89], input, west, M6, 0.035, 142.608
-   bs_in_data[90], input, west, M6, 0.035, 136.336
-   bs_in_data[91], input, west, M4, 0.042, 136.236
-   bs_in_data[92], input, west, M4, 0.042, 136.332
-   bs_in_data[93], input, west, M4, 0.042, 136.524
-   bs_in_data[94], input, west, M6, 0.035, 136.464
-   bs_in_data[95], input, west, M4, 0.042, 136.428
-   bs_in_data[96], input, west, M4, 0.042, 142.476
-   bs_in_data[97], input, west, M4, 0.042, 142.380
-   bs_in_data[98], input, west, M6, 0.035, 142.352
-   bs_in_data[99], input, west, M6, 0.035, 142.224
-   bs_in_data[100], input, west, M4, 0.042, 142.572
-   bs_in_data[101], input, west, M6, 0.035, 142.480
-   bs_in_data[102], input, west, M4, 0.042, 136.812
-   bs_in_data[103], input, west, M4, 0.042, 136.716
-   bs_in_data[104], input, west, M4, 0.042, 136.908
-   bs_in_data[105], input, west, M6, 0.035, 136.848
-   bs_in_data[106], input, west, M6, 0.035, 136.976
-   bs_in_data[107], input, west, M6, 0.035, 136.592
-   bs_in_data[108], input, west, M4, 0.042, 140.748
-   bs_in_data[109], input, west, M6, 0.035, 140.688
-   bs_in_data[110], input, west, M6, 0.035, 140.560
-   bs_in_data[111], input, west, M6, 0.035, 140.816
-   bs_in_data[112], input, west, M4, 0.042, 140.652
-   bs_in_data[113], input, west, M4, 0.042, 139.116
-   bs_in_data[114], input, west, M6, 0.035, 139.152
-   bs_in_data[115], input, west, M6, 0.035, 139.280
-   bs_in_data[116], input, west, M4, 0.042, 139.308
-   bs_in_data[117], input, west, M4, 0.042, 139.212
-   bs_in_data[118], input, west, M6, 0.035, 138.128
-   bs_in_data[119], input, west, M4, 0.042, 138.060
-   bs_in_data[120], input, west, M4, 0.042, 138.252
-   bs_in_data[121], input, west, M4, 0.042, 138.156
-   bs_in_data[122], input, west, M6, 0.035, 138.256
-   bs_in_data[123], input, west, M4, 0.042, 141.708
-   bs_in_data[124], input, west, M6, 0.035, 141.584
-   bs_in_data[125], input, west, M4, 0.042, 141.612
-   bs_in_data[126], input, west, M6, 0.035, 141.712
-   bs_in_data[127], input, west, M4, 0.042, 141.516
-   bs_in_engine[0], input, west, M6, 0.035, 135.952
-   bs_in_engine[1], input, west, M4, 0.042, 136.140
-   bs_in_engine[2], input, west, M6, 0.035, 136.208
-   bs_in_first, input, west, M6, 0.035, 136.080
-   bs_in_last, input, west, M4, 0.042, 136.044
-   bs_in_ready[0], output, west, M6, 0.035, 138.000
-   bs_in_ready[1], output, west, M6, 0.035, 135.440
-   bs_in_ready[2], output, west, M6, 0.035, 138.512
-   bs_in_ready[3], output, west, M4, 0.042, 135.468
-   bs_in_ready[4], output, west, M4, 0.042, 136.620
-   bs_in_ready[5], output, west, M4, 0.042, 135.276
-   bs_in_ready[6], output, west, M6, 0.035, 135.696
-   bs_in_ready[7], output, west, M4, 0.042, 135.756
-   bs_in_valid, input, west, M4, 0.042, 138.444
-   se_out_data[0], output, east, M6, 558.110, 153.360
-   se_out_data[1], output, east, M4, 558.102, 152.940
-   se_out_data[2], output, east, M4, 558.102, 153.036
-   se_out_data[3], output, east, M4, 558.102, 154.668
-   se_out_data[4], output, east, M6, 558.110, 154.768
-   se_out_data[5], output, east, M6, 558.110, 154.256
-   se_out_data[6], output, east, M4, 558.102, 159.180
-   se_out_data[7], output, east, M6, 558.110, 158.864
-   se_out_data[8], output, east, M4, 558.102, 158.508
-   se_out_data[9], output, east, M4, 558.102, 158.700
-   se_out_data[10], output, east, M4, 558.102, 159.084
-   se_out_data[11], output, east, M6, 558.110, 159.248
-   se_out_data[12], output, east, M4, 558.102, 138.636
-   se_out_data[13], output, east, M4, 558.102, 138.732
-   se_out_data[14], output, east, M4, 558.102, 140.076
-   se_out_data[15], output, east, M6, 558.110, 138.640
-   se_out_data[16], output, east, M4, 558.102, 139.884
-   se_out_data[17], output, east, M4, 558.102, 140.268
-   se_out_data[18], output, east, M4, 558.102, 127.116
-   se_out_data[19], output, east, M6, 558.110, 127.376
-   se_out_data[20], output, east, M4, 558.102, 127.404
-   se_out_data[21], output, east, M4, 558.102, 126.060
-   se_out_data[22], output, east, M4, 558.102, 126.828
-   se_out_data[23], output, east, M6, 558.110, 126.096
-   se_out_data[24], output, east, M4, 558.102, 122.124
-   se_out_data[25], output, east, M4, 558.102, 121.548
-   se_out_data[26], output, east, M4, 558.102, 121.836
-   se_out_data[27], output, east, M6, 558.110, 121.616
-   se_out_data[28], output, east, M4, 558.102, 121.932
-   se_out_data[29], output, east, M6, 558.110, 121.232
-   se_out_data[30], output, east, M4, 558.102, 123.372
-   se_out_data[31], output, east, M4, 558.102, 123.468
-   se_out_data[32], output, east, M6, 558.110, 123.536
-   se_out_data[33], output, east, M6, 558.110, 123.408
-   se_out_data[34], output, east, M4, 558.102, 124.044
-   se_out_data[35], output, east, M4, 558.102, 123.564
-   se_out_data[36], output, east, M4, 558.102, 120.588
-   se_out_data[37], output, east, M4, 558.102, 120.204
-   se_out_data[38], output, east, M4, 558.102, 121.356
-   se_out_data[39], output, east, M6, 558.110, 121.488
-   se_out_data[40], output, east, M4, 558.102, 120.396
-   se_out_data[41], output, east, M4, 558.102, 121.164
-   se_out_data[42], output, east, M6, 558.110, 149.520
-   se_out_data[43], output, east, M4, 558.102, 149.100
-   se_out_data[44], output, east, M6, 558.110, 150.672
-   se_out_data[45], output, east, M6, 558.110, 150.416
-   se_out_data[46], output, east, M4, 558.102, 150.156
-   se_out_data[47], output, east, M6, 558.110, 149.136
-   se_out_data[48], output, east, M6, 558.110, 158.736
-   se_out_data[49], output, east, M4, 558.102, 158.988
-   se_out_data[50], output, east, M4, 558.102, 158.892
-   se_out_data[51], output, east, M4, 558.102, 158.604
-   se_out_data[52], output, east, M4, 558.102, 158.796
-   se_out_data[53], output, east, M6, 558.110, 158.480
-   se_out_data[54], output, east, M4, 558.102, 153.996
-   se_out_data[55], output, east, M6, 558.110, 154.128
-   se_out_data[56], output, east, M4, 558.102, 153.708
-   se_out_data[57], output, east, M4, 558.102, 153.516
-   se_out_data[58], output, east, M4, 558.102, 152.460
-   se_out_data[59], output, east, M6, 558.110, 152.336
-   se_out_data[60], output, east, M4, 558.102, 129.228
-   se_out_data[61], output, east, M6, 558.110, 130.448
-   se_out_data[62], output, east, M4, 558.102, 129.612
-   se_out_data[63], output, east, M6, 558.110, 129.168
-   se_out_data[64], output, east, M4, 558.102, 130.764
-   se_out_data[65], output, east, M6, 558.110, 130.960
-   se_out_data[66], output, east, M4, 558.102, 148.716
-   se_out_data[67], output, east, M6, 558.110, 149.264
-   se_out_data[68], output, east, M4, 558.102, 149.964
-   se_out_data[69], output, east, M6, 558.110, 148.368
-   se_out_data[70], output, east, M4, 558.102, 148.236
-   se_out_data[71], output, east, M6, 558.110, 150.160
-   se_out_data[72], output, east, M4, 558.102, 146.124
-   se_out_data[73], output, east, M4, 558.102, 145.356
-   se_out_data[74], output, east, M6, 558.110, 144.272
-   se_out_data[75], output, east, M4, 558.102, 146.988
-   se_out_data[76], output, east, M4, 558.102, 144.108
-   se_out_data[77], output, east, M6, 558.110, 147.216
-   se_out_data[78], output, east, M4, 558.102, 135.180
-   se_out_data[79], output, east, M4, 558.102, 135.468
-   se_out_data[80], output, east, M4, 558.102, 135.948
-   se_out_data[81], output, east, M4, 558.102, 136.332
-   se_out_data[82], output, east, M4, 558.102, 135.084
-   se_out_data[83], output, east, M6, 558.110, 136.336
-   se_out_data[84], output, east, M6, 558.110, 155.920
-   se_out_data[85], output, east, M4, 558.102, 155.340
-   se_out_data[86], output, east, M6, 558.110, 156.176
-   se_out_data[87], output, east, M6, 558.110, 155.280
-   se_out_data[88], output, east, M4, 558.102, 156.300
-   se_out_data[89], output, east, M4, 558.102, 156.012
-   se_out_data[90], output, east, M4, 558.102, 126.348
-   se_out_data[91], output, east, M4, 558.102, 124.620
-   se_out_data[92], output, east, M6, 558.110, 126.352
-   se_out_data[93], output, east, M4, 558.102, 124.716
-   se_out_data[94], output, east, M4, 558.102, 125.004
-   se_out_data[95], output, east, M4, 558.102, 125.772
-   se_out_data[96], output, east, M6, 558.110, 145.680
-   se_out_data[97], output, east, M4, 558.102, 145.836
-   se_out_data[98], output, east, M6, 558.110, 144.144
-   se_out_data[99], output, east, M4, 558.102, 143.820
-   se_out_data[100], output, east, M6, 558.110, 143.888
-   se_out_data[101], output, east, M6, 558.110, 146.064
-   se_out_data[102], output, east, M4, 558.102, 131.628
-   se_out_data[103], output, east, M6, 558.110, 131.728
-   se_out_data[104], output, east, M6, 558.110, 132.624
-   se_out_data[105], output, east, M6, 558.110, 133.008
-   se_out_data[106], output, east, M4, 558.102, 132.012
-   se_out_data[107], output, east, M4, 558.102, 133.068
-   se_out_data[108], output, east, M6, 558.110, 130.704
-   se_out_data[109], output, east, M6, 558.110, 129.680
-   se_out_data[110], output, east, M6, 558.110, 129.296
-   se_out_data[111], output, east, M4, 558.102, 130.380
-   se_out_data[112], output, east, M4, 558.102, 128.940
-   se_out_data[113], output, east, M6, 558.110, 130.832
-   se_out_data[114], output, east, M6, 558.110, 133.648
-   se_out_data[115], output, east, M4, 558.102, 134.316
-   se_out_data[116], output, east, M4, 558.102, 133.836
-   se_out_data[117], output, east, M4, 558.102, 133.740
-   se_out_data[118], output, east, M6, 558.110, 134.800
-   se_out_data[119], output, east, M4, 558.102, 134.700
-   se_out_data[120], output, east, M4, 558.102, 137.484
-   se_out_data[121], output, east, M4, 558.102, 136.908
-   se_out_data[122], output, east, M6, 558.110, 136.848
-   se_out_data[123], output, east, M4, 558.102, 137.772
-   se_out_data[124], output, east, M4, 558.102, 138.060
-   se_out_data[125], output, east, M6, 558.110, 140.176
-   se_out_data[126], output, east, M6, 558.110, 139.536
-   se_out_data[127], output, east, M4, 558.102, 139.404
-   se_out_data[128], output, east, M4, 558.102, 152.748
-   se_out_data[129], output, east, M6, 558.110, 152.080
-   se_out_data[130], output, east, M6, 558.110, 152.208
-   se_out_data[131], output, east, M4, 558.102, 154.764
-   se_out_data[132], output, east, M4, 558.102, 154.860
-   se_out_data[133], output, east, M6, 558.110, 153.744
-   se_out_data[134], output, east, M4, 558.102, 157.644
-   se_out_data[135], output, east, M6, 558.110, 157.712
-   se_out_data[136], output, east, M4, 558.102, 157.452
-   se_out_data[137], output, east, M6, 558.110, 157.072
-   se_out_data[138], output, east, M4, 558.102, 157.548
-   se_out_data[139], output, east, M4, 558.102, 157.932
-   se_out_data[140], output, east, M6, 558.110, 138.512
-   se_out_data[141], output, east, M4, 558.102, 138.540
-   se_out_data[142], output, east, M4, 558.102, 139.788
-   se_out_data[143], output, east, M4, 558.102, 138.348
-   se_out_data[144], output, east, M4, 558.102, 139.308
-   se_out_data[145], output, east, M6, 558.110, 139.664
-   se_out_data[146], output, east, M4, 558.102, 126.732
-   se_out_data[147], output, east, M6, 558.110, 127.120
-   se_out_data[148], output, east, M4, 558.102, 127.308
-   se_out_data[149], output, east, M6, 558.110, 125.712
-   se_out_data[150], output, east, M6, 558.110, 126.736
-   se_out_data[151], output, east, M4, 558.102, 125.964
-   se_out_data[152], output, east, M4, 558.102, 122.220
-   se_out_data[153], output, east, M6, 558.110, 122.384
-   se_out_data[154], output, east, M4, 558.102, 122.316
-   se_out_data[155], output, east, M4, 558.102, 122.412
-   se_out_data[156], output, east, M6, 558.110, 122.256
-   se_out_data[157], output, east, M6, 558.110, 122.128
-   se_out_data[158], output, east, M4, 558.102, 122.892
-   se_out_data[159], output, east, M6, 558.110, 122.768
-   se_out_data[160], output, east, M6, 558.110, 123.152
-   se_out_data[161], output, east, M6, 558.110, 122.640
-   se_out_data[162], output, east, M4, 558.102, 123.852
-   se_out_data[163], output, east, M4, 558.102, 122.988
-   se_out_data[164], output, east, M6, 558.110, 120.208
-   se_out_data[165], output, east, M6, 558.110, 120.336
-   se_out_data[166], output, east, M6, 558.110, 120.976
-   se_out_data[167], output, east, M6, 558.110, 121.104
-   se_out_data[168], output, east, M4, 558.102, 120.300
-   se_out_data[169], output, east, M4, 558.102, 121.452
-   se_out_data[170], output, east, M4, 558.102, 150.060
-   se_out_data[171], output, east, M4, 558.102, 149.484
-   se_out_data[172], output, east, M4, 558.102, 151.116
-   se_out_data[173], output, east, M6, 558.110, 150.928
-   se_out_data[174], output, east, M4, 558.102, 150.828
-   se_out_data[175], output, east, M4, 558.102, 149.772
-   se_out_data[176], output, east, M4, 558.102, 159.372
-   se_out_data[177], output, east, M6, 558.110, 158.992
-   se_out_data[178], output, east, M6, 558.110, 159.120
-   se_out_data[179], output, east, M4, 558.102, 159.276
-   se_out_data[180], output, east, M6, 558.110, 159.376
-   se_out_data[181], output, east, M6, 558.110, 158.608
-   se_out_data[182], output, east, M6, 558.110, 154.512
-   se_out_data[183], output, east, M4, 558.102, 154.572
-   se_out_data[184], output, east, M6, 558.110, 154.384
-   se_out_data[185], output, east, M4, 558.102, 153.900
-   se_out_data[186], output, east, M4, 558.102, 152.844
-   se_out_data[187], output, east, M6, 558.110, 152.592
-   se_out_data[188], output, east, M4, 558.102, 129.036
-   se_out_data[189], output, east, M4, 558.102, 130.284
-   se_out_data[190], output, east, M4, 558.102, 129.516
-   se_out_data[191], output, east, M6, 558.110, 128.912
-   se_out_data[192], output, east, M4, 558.102, 130.476
-   se_out_data[193], output, east, M4, 558.102, 130.668
-   se_out_data[194], output, east, M6, 558.110, 148.752
-   se_out_data[195], output, east, M4, 558.102, 149.676
-   se_out_data[196], output, east, M4, 558.102, 150.540
-   se_out_data[197], output, east, M6, 558.110, 148.496
-   se_out_data[198], output, east, M4, 558.102, 148.428
-   se_out_data[199], output, east, M4, 558.102, 150.444
-   se_out_data[200], output, east, M6, 558.110, 146.192
-   se_out_data[201], output, east, M6, 558.110, 144.912
-   se_out_data[202], output, east, M6, 558.110, 144.016
-   se_out_data[203], output, east, M4, 558.102, 146.412
-   se_out_data[204], output, east, M4, 558.102, 144.204
-   se_out_data[205], output, east, M4, 558.102, 146.604
-   se_out_data[206], output, east, M6, 558.110, 135.056
-   se_out_data[207], output, east, M6, 558.110, 135.440
-   se_out_data[208], output, east, M4, 558.102, 135.852
-   se_out_data[209], output, east, M6, 558.110, 136.208
-   se_out_data[210], output, east, M4, 558.102, 134.988
-   se_out_data[211], output, east, M4, 558.102, 136.236
-   se_out_data[212], output, east, M6, 558.110, 156.560
-   se_out_data[213], output, east, M4, 558.102, 155.916
-   se_out_data[214], output, east, M4, 558.102, 156.684
-   se_out_data[215], output, east, M4, 558.102, 156.108
-   se_out_data[216], output, east, M4, 558.102, 156.588
-   se_out_data[217], output, east, M4, 558.102, 156.492
-   se_out_data[218], output, east, M4, 558.102, 125.676
-   se_out_data[219], output, east, M4, 558.102, 124.428
-   se_out_data[220], output, east, M6, 558.110, 125.584
-   se_out_data[221], output, east, M6, 558.110, 124.432
-   se_out_data[222], output, east, M4, 558.102, 124.812
-   se_out_data[223], output, east, M4, 558.102, 125.580
-   se_out_data[224], output, east, M4, 558.102, 147.084
-   se_out_data[225], output, east, M4, 558.102, 146.892
-   se_out_data[226], output, east, M6, 558.110, 145.808
-   se_out_data[227], output, east, M4, 558.102, 145.452
-   se_out_data[228], output, east, M4, 558.102, 145.548
-   se_out_data[229], output, east, M4, 558.102, 147.180
-   se_out_data[230], output, east, M4, 558.102, 131.724
-   se_out_data[231], output, east, M6, 558.110, 131.856
-   se_out_data[232], output, east, M4, 558.102, 132.684
-   se_out_data[233], output, east, M6, 558.110, 132.880
-   se_out_data[234], output, east, M6, 558.110, 132.112
-   se_out_data[235], output, east, M4, 558.102, 132.972
-   se_out_data[236], output, east, M6, 558.110, 129.552
-   se_out_data[237], output, east, M4, 558.102, 128.844
-   se_out_data[238], output, east, M4, 558.102, 128.652
-   se_out_data[239], output, east, M4, 558.102, 129.132
-   se_out_data[240], output, east, M4, 558.102, 128.556
-   se_out_data[241], output, east, M4, 558.102, 129.804
-   se_out_data[242], output, east, M4, 558.102, 133.644
-   se_out_data[243], output, east, M6, 558.110, 134.416
-   se_out_data[244], output, east, M6, 558.110, 133.904
-   se_out_data[245], output, east, M4, 558.102, 133.548
-   se_out_data[246], output, east, M6, 558.110, 134.928
-   se_out_data[247], output, east, M4, 558.102, 134.796
-   se_out_data[248], output, east, M6, 558.110, 137.488
-   se_out_data[249], output, east, M6, 558.110, 136.976
-   se_out_data[250], output, east, M4, 558.102, 136.812
-   se_out_data[251], output, east, M4, 558.102, 137.868
-   se_out_data[252], output, east, M6, 558.110, 138.000
-   se_out_data[253], output, east, M4, 558.102, 140.364
-   se_out_data[254], output, east, M4, 558.102, 139.596
-   se_out_data[255], output, east, M6, 558.110, 139.280
-   se_out_data[256], output, east, M4, 558.102, 153.228
-   se_out_data[257], output, east, M4, 558.102, 152.556
-   se_out_data[258], output, east, M6, 558.110, 152.720
-   se_out_data[259], output, east, M4, 558.102, 154.476
-   se_out_data[260], output, east, M6, 558.110, 154.640
-   se_out_data[261], output, east, M4, 558.102, 154.188
-   se_out_data[262], output, east, M4, 558.102, 157.740
-   se_out_data[263], output, east, M6, 558.110, 157.584
-   se_out_data[264], output, east, M4, 558.102, 156.876
-   se_out_data[265], output, east, M4, 558.102, 157.356
-   se_out_data[266], output, east, M6, 558.110, 157.328
-   se_out_data[267], output, east, M6, 558.110, 157.968
-   se_out_data[268], output, east, M4, 558.102, 138.252
-   se_out_data[269], output, east, M4, 558.102, 138.444
-   se_out_data[270], output, east, M6, 558.110, 139.408
-   se_out_data[271], output, east, M6, 558.110, 138.128
-   se_out_data[272], output, east, M4, 558.102, 139.020
-   se_out_data[273], output, east, M4, 558.102, 139.500
-   se_out_data[274], output, east, M6, 558.110, 126.480
-   se_out_data[275], output, east, M4, 558.102, 127.020
-   se_out_data[276], output, east, M4, 558.102, 127.212
-   se_out_data[277], output, east, M6, 558.110, 125.840
-   se_out_data[278], output, east, M4, 558.102, 126.540
-   se_out_data[279], output, east, M6, 558.110, 125.968
-   se_out_data[280], output, east, M4, 558.102, 120.972
-   se_out_data[281], output, east, M4, 558.102, 120.876
-   se_out_data[282], output, east, M6, 558.110, 120.848
-   se_out_data[283], output, east, M6, 558.110, 121.360
-   se_out_data[284], output, east, M4, 558.102, 121.260
-   se_out_data[285], output, east, M4, 558.102, 121.068
-   se_out_data[286], output, east, M4, 558.102, 122.604
-   se_out_data[287], output, east, M6, 558.110, 122.512
-   se_out_data[288], output, east, M6, 558.110, 122.896
-   se_out_data[289], output, east, M4, 558.102, 122.796
-   se_out_data[290], output, east, M6, 558.110, 123.920
-   se_out_data[291], output, east, M4, 558.102, 122.700
-   se_out_data[292], output, east, M4, 558.102, 120.780
-   se_out_data[293], output, east, M4, 558.102, 120.492
-   se_out_data[294], output, east, M6, 558.110, 120.720
-   se_out_data[295], output, east, M4, 558.102, 120.684
-   se_out_data[296], output, east, M6, 558.110, 120.464
-   se_out_data[297], output, east, M6, 558.110, 120.592
-   se_out_data[298], output, east, M4, 558.102, 149.868
-   se_out_data[299], output, east, M6, 558.110, 149.392
-   se_out_data[300], output, east, M4, 558.102, 150.924
-   se_out_data[301], output, east, M6, 558.110, 150.800
-   se_out_data[302], output, east, M4, 558.102, 150.636
-   se_out_data[303], output, east, M6, 558.110, 149.776
-   se_out_data[304], output, east, M4, 558.102, 158.316
-   se_out_data[305], output, east, M4, 558.102, 158.220
-   se_out_data[306], output, east, M6, 558.110, 158.224
-   se_out_data[307], output, east, M4, 558.102, 158.124
-   se_out_data[308], output, east, M4, 558.102, 158.412
-   se_out_data[309], output, east, M6, 558.110, 158.352
-   se_out_data[310], output, east, M6, 558.110, 153.616
-   se_out_data[311], output, east, M4, 558.102, 153.420
-   se_out_data[312], output, east, M4, 558.102, 153.324
-   se_out_data[313], output, east, M6, 558.110, 152.848
-   se_out_data[314], output, east, M4, 558.102, 152.268
-   se_out_data[315], output, east, M4, 558.102, 152.172
-   se_out_data[316], output, east, M6, 558.110, 128.528
-   se_out_data[317], output, east, M4, 558.102, 129.324
-   se_out_data[318], output, east, M6, 558.110, 128.784
-   se_out_data[319], output, east, M4, 558.102, 128.460
-   se_out_data[320], output, east, M4, 558.102, 130.188
-   se_out_data[321], output, east, M4, 558.102, 130.092
-   se_out_data[322], output, east, M4, 558.102, 149.388
-   se_out_data[323], output, east, M4, 558.102, 150.252
-   se_out_data[324], output, east, M4, 558.102, 150.732
-   se_out_data[325], output, east, M4, 558.102, 149.004
-   se_out_data[326], output, east, M4, 558.102, 148.812
-   se_out_data[327], output, east, M6, 558.110, 150.544
-   se_out_data[328], output, east, M6, 558.110, 147.344
-   se_out_data[329], output, east, M6, 558.110, 147.088
-   se_out_data[330], output, east, M6, 558.110, 146.832
-   se_out_data[331], output, east, M4, 558.102, 147.468
-   se_out_data[332], output, east, M4, 558.102, 146.700
-   se_out_data[333], output, east, M6, 558.110, 147.600
-   se_out_data[334], output, east, M4, 558.102, 135.276
-   se_out_data[335], output, east, M4, 558.102, 135.564
-   se_out_data[336], output, east, M6, 558.110, 136.080
-   se_out_data[337], output, east, M4, 558.102, 136.428
-   se_out_data[338], output, east, M6, 558.110, 135.184
-   se_out_data[339], output, east, M6, 558.110, 136.464
-   se_out_data[340], output, east, M4, 558.102, 156.396
-   se_out_data[341], output, east, M6, 558.110, 155.536
-   se_out_data[342], output, east, M6, 558.110, 156.432
-   se_out_data[343], output, east, M4, 558.102, 155.724
-   se_out_data[344], output, east, M4, 558.102, 156.204
-   se_out_data[345], output, east, M6, 558.110, 156.304
-   se_out_data[346], output, east, M4, 558.102, 126.156
-   se_out_data[347], output, east, M4, 558.102, 124.524
-   se_out_data[348], output, east, M4, 558.102, 125.868
-   se_out_data[349], output, east, M6, 558.110, 124.688
-   se_out_data[350], output, east, M4, 558.102, 124.908
-   se_out_data[351], output, east, M4, 558.102, 125.484
-   se_out_data[352], output, east, M6, 558.110, 146.320
-   se_out_data[353], output, east, M6, 558.110, 146.448
-   se_out_data[354], output, east, M4, 558.102, 145.644
-   se_out_data[355], output, east, M4, 558.102, 144.684
-   se_out_data[356], output, east, M6, 558.110, 145.040
-   se_out_data[357], output, east, M4, 558.102, 146.796
-   se_out_data[358], output, east, M4, 558.102, 131.532
-   se_out_data[359], output, east, M6, 558.110, 131.600
-   se_out_data[360], output, east, M6, 558.110, 132.496
-   se_out_data[361], output, east, M4, 558.102, 132.876
-   se_out_data[362], output, east, M4, 558.102, 131.916
-   se_out_data[363], output, east, M6, 558.110, 132.752
-   se_out_data[364], output, east, M4, 558.102, 131.148
-   se_out_data[365], output, east, M6, 558.110, 130.192
-   se_out_data[366], output, east, M6, 558.110, 129.808
-   se_out_data[367], output, east, M4, 558.102, 130.956
-   se_out_data[368], output, east, M4, 558.102, 129.708
-   se_out_data[369], output, east, M4, 558.102, 131.244
-   se_out_data[370], output, east, M6, 558.110, 133.264
-   se_out_data[371], output, east, M6, 558.110, 134.288
-   se_out_data[372], output, east, M6, 558.110, 133.520
-   se_out_data[373], output, east, M4, 558.102, 133.260
-   se_out_data[374], output, east, M4, 558.102, 134.412
-   se_out_data[375], output, east, M6, 558.110, 134.544
-   se_out_data[376], output, east, M4, 558.102, 137.580
-   se_out_data[377], output, east, M4, 558.102, 137.196
-   se_out_data[378], output, east, M6, 558.110, 137.104
-   se_out_data[379], output, east, M4, 558.102, 137.964
-   se_out_data[380], output, east, M6, 558.110, 138.256
-   se_out_data[381], output, east, M4, 558.102, 141.132
-   se_out_data[382], output, east, M6, 558.110, 140.432
-   se_out_data[383], output, east, M4, 558.102, 140.172
-   se_out_data[384], output, east, M6, 558.110, 152.464
-   se_out_data[385], output, east, M6, 558.110, 151.952
-   se_out_data[386], output, east, M4, 558.102, 151.980
-   se_out_data[387], output, east, M4, 558.102, 154.284
-   se_out_data[388], output, east, M4, 558.102, 154.380
-   se_out_data[389], output, east, M4, 558.102, 153.804
-   se_out_data[390], output, east, M6, 558.110, 157.456
-   se_out_data[391], output, east, M4, 558.102, 157.260
-   se_out_data[392], output, east, M6, 558.110, 157.200
-   se_out_data[393], output, east, M6, 558.110, 156.944
-   se_out_data[394], output, east, M4, 558.102, 157.836
-   se_out_data[395], output, east, M6, 558.110, 157.840
-   se_out_data[396], output, east, M4, 558.102, 138.828
-   se_out_data[397], output, east, M4, 558.102, 139.116
-   se_out_data[398], output, east, M6, 558.110, 140.304
-   se_out_data[399], output, east, M6, 558.110, 138.768
-   se_out_data[400], output, east, M6, 558.110, 139.920
-   se_out_data[401], output, east, M4, 558.102, 140.460
-   se_out_data[402], output, east, M6, 558.110, 126.224
-   se_out_data[403], output, east, M6, 558.110, 126.864
-   se_out_data[404], output, east, M6, 558.110, 126.992
-   se_out_data[405], output, east, M6, 558.110, 125.200
-   se_out_data[406], output, east, M4, 558.102, 126.252
-   se_out_data[407], output, east, M6, 558.110, 125.456
-   se_out_data[408], output, east, M6, 558.110, 121.872
-   se_out_data[409], output, east, M4, 558.102, 121.740
-   se_out_data[410], output, east, M4, 558.102, 121.644
-   se_out_data[411], output, east, M6, 558.110, 121.744
-   se_out_data[412], output, east, M6, 558.110, 122.000
-   se_out_data[413], output, east, M4, 558.102, 122.028
-   se_out_data[414], output, east, M4, 558.102, 123.276
-   se_out_data[415], output, east, M4, 558.102, 123.180
-   se_out_data[416], output, east, M6, 558.110, 123.280
-   se_out_data[417], output, east, M4, 558.102, 123.084
-   se_out_data[418], output, east, M4, 558.102, 123.948
-   se_out_data[419], output, east, M6, 558.110, 123.024
-   se_out_data[420], output, east, M6, 558.110, 119.952
-   se_out_data[421], output, east, M4, 558.102, 119.724
-   se_out_data[422], output, east, M4, 558.102, 119.820
-   se_out_data[423], output, east, M4, 558.102, 119.916
-   se_out_data[424], output, east, M6, 558.110, 119.824
-   se_out_data[425], output, east, M4, 558.102, 120.012
-   se_out_data[426], output, east, M6, 558.110, 148.624
-   se_out_data[427], output, east, M6, 558.110, 148.240
-   se_out_data[428], output, east, M4, 558.102, 149.196
-   se_out_data[429], output, east, M4, 558.102, 149.292
-   se_out_data[430], output, east, M6, 558.110, 149.008
-   se_out_data[431], output, east, M4, 558.102, 148.524
+   axil_clk, input, north, M5, 252.972, 279.138
+   axil_rst_n, input, north, M7, 249.104, 279.146
+   clk, input, north, M7, 277.264, 279.146
+   rst_n, input, north, M5, 249.228, 279.138
+   bs_in_data[0], input, west, M4, 0.042, 139.692
+   bs_in_data[1], input, west, M6, 0.035, 138.000
+   bs_in_data[2], input, west, M4, 0.042, 148.620
+   bs_in_data[3], input, west, M4, 0.042, 136.716
+   bs_in_data[4], input, west, M6, 0.035, 137.232
+   bs_in_data[5], input, west, M6, 0.035, 134.160
+   bs_in_data[6], input, west, M4, 0.042, 147.948
+   bs_in_data[7], input, west, M4, 0.042, 139.500
+   bs_in_data[8], input, west, M4, 0.042, 149.580
+   bs_in_data[9], input, west, M4, 0.042, 143.820
+   bs_in_data[10], input, west, M4, 0.042, 143.628
+   bs_in_data[11], input, west, M4, 0.042, 144.396
+   bs_in_data[12], input, west, M4, 0.042, 128.748
+   bs_in_data[13], input, west, M4, 0.042, 151.020
+   bs_in_data[14], input, west, M4, 0.042, 131.244
+   bs_in_data[15], input, west, M4, 0.042, 133.356
+   bs_in_data[16], input, west, M6, 0.035, 149.648
+   bs_in_data[17], input, west, M4, 0.042, 129.900
+   bs_in_data[18], input, west, M6, 0.035, 129.040
+   bs_in_data[19], input, west, M4, 0.042, 129.132
+   bs_in_data[20], input, west, M6, 0.035, 131.472
+   bs_in_data[21], input, west, M4, 0.042, 129.228
+   bs_in_data[22], input, west, M4, 0.042, 133.068
+   bs_in_data[23], input, west, M4, 0.042, 144.876
+   bs_in_data[24], input, west, M6, 0.035, 145.424
+   bs_in_data[25], input, west, M6, 0.035, 142.352
+   bs_in_data[26], input, west, M4, 0.042, 150.636
+   bs_in_data[27], input, west, M4, 0.042, 141.900
+   bs_in_data[28], input, west, M4, 0.042, 148.524
+   bs_in_data[29], input, west, M4, 0.042, 145.260
+   bs_in_data[30], input, west, M4, 0.042, 141.804
+   bs_in_data[31], input, west, M4, 0.042, 144.972
+   bs_in_data[32], input, west, M4, 0.042, 141.132
+   bs_in_data[33], input, west, M4, 0.042, 146.028
+   bs_in_data[34], input, west, M6, 0.035, 132.496
+   bs_in_data[35], input, west, M4, 0.042, 142.764
+   bs_in_data[36], input, west, M6, 0.035, 148.624
+   bs_in_data[37], input, west, M4, 0.042, 150.348
+   bs_in_data[38], input, west, M6, 0.035, 150.416
+   bs_in_data[39], input, west, M4, 0.042, 131.724
+   bs_in_data[40], input, west, M4, 0.042, 148.908
+   bs_in_data[41], input, west, M4, 0.042, 135.468
+   bs_in_data[42], input, west, M4, 0.042, 129.324
+   bs_in_data[43], input, west, M6, 0.035, 129.424
+   bs_in_data[44], input, west, M4, 0.042, 129.036
+   bs_in_data[45], input, west, M6, 0.035, 150.544
+   bs_in_data[46], input, west, M4, 0.042, 150.540
+   bs_in_data[47], input, west, M4, 0.042, 149.676
+   bs_in_data[48], input, west, M4, 0.042, 132.588
+   bs_in_data[49], input, west, M4, 0.042, 150.924
+   bs_in_data[50], input, west, M4, 0.042, 151.116
+   bs_in_data[51], input, west, M6, 0.035, 128.912
+   bs_in_data[52], input, west, M4, 0.042, 130.092
+   bs_in_data[53], input, west, M4, 0.042, 128.940
+   bs_in_data[54], input, west, M4, 0.042, 141.036
+   bs_in_data[55], input, west, M4, 0.042, 135.948
+   bs_in_data[56], input, west, M6, 0.035, 150.160
+   bs_in_data[57], input, west, M6, 0.035, 149.776
+   bs_in_data[58], input, west, M4, 0.042, 146.316
+   bs_in_data[59], input, west, M4, 0.042, 143.052
+   bs_in_data[60], input, west, M6, 0.035, 134.800
+   bs_in_data[61], input, west, M6, 0.035, 149.904
+   bs_in_data[62], input, west, M4, 0.042, 151.308
+   bs_in_data[63], input, west, M6, 0.035, 128.784
+   bs_in_data[64], input, west, M4, 0.042, 139.116
+   bs_in_data[65], input, west, M4, 0.042, 140.940
+   bs_in_data[66], input, west, M4, 0.042, 143.916
+   bs_in_data[67], input, west, M6, 0.035, 149.520
+   bs_in_data[68], input, west, M4, 0.042, 148.044
+   bs_in_data[69], input, west, M6, 0.035, 151.312
+   bs_in_data[70], input, west, M4, 0.042, 131.916
+   bs_in_data[71], input, west, M4, 0.042, 132.204
+   bs_in_data[72], input, west, M6, 0.035, 146.192
+   bs_in_data[73], input, west, M4, 0.042, 137.580
+   bs_in_data[74], input, west, M4, 0.042, 141.996
+   bs_in_data[75], input, west, M4, 0.042, 140.268
+   bs_in_data[76], input, west, M6, 0.035, 151.184
+   bs_in_data[77], input, west, M6, 0.035, 149.264
+   bs_in_data[78], input, west, M4, 0.042, 131.436
+   bs_in_data[79], input, west, M6, 0.035, 129.296
+   bs_in_data[80], input, west, M4, 0.042, 146.124
+   bs_in_data[81], input, west, M4, 0.042, 149.484
+   bs_in_data[82], input, west, M6, 0.035, 150.928
+   bs_in_data[83], input, west, M6, 0.035, 140.688
+   bs_in_data[84], input, west, M4, 0.042, 136.620
+   bs_in_data[85], input, west, M4, 0.042, 135.276
+   bs_in_data[86], input, west, M4, 0.042, 131.628
+   bs_in_data[87], input, west, M4, 0.042, 138.060
+   bs_in_data[88], input, west, M6, 0.035, 147.344
+   bs_in_data[89], input, west, M4, 0.042, 129.708
+   bs_in_data[90], input, west, M4, 0.042, 134.220
+   bs_in_data[91], input, west, M6, 0.035, 130.320
+   bs_in_data[92], input, west, M4, 0.042, 138.348
+   bs_in_data[93], input, west, M4, 0.042, 144.492
+   bs_in_data[94], input, west, M4, 0.042, 129.612
+   bs_in_data[95], input, west, M4, 0.042, 130.188
+   bs_in_data[96], input, west, M4, 0.042, 134.604
+   bs_in_data[97], input, west, M6, 0.035, 137.744
+   bs_in_data[98], input, west, M6, 0.035, 150.032
+   bs_in_data[99], input, west, M6, 0.035, 129.936
+   bs_in_data[100], input, west, M4, 0.042, 138.924
+   bs_in_data[101], input, west, M4, 0.042, 149.772
+   bs_in_data[102], input, west, M6, 0.035, 129.808
+   bs_in_data[103], input, west, M4, 0.042, 150.156
+   bs_in_data[104], input, west, M6, 0.035, 147.600
+   bs_in_data[105], input, west, M6, 0.035, 132.880
+   bs_in_data[106], input, west, M6, 0.035, 133.904
+   bs_in_data[107], input, west, M4, 0.042, 130.476
+   bs_in_data[108], input, west, M4, 0.042, 130.284
+   bs_in_data[109], input, west, M6, 0.035, 130.576
+   bs_in_data[110], input, west, M6, 0.035, 129.168
+   bs_in_data[111], input, west, M4, 0.042, 150.828
+   bs_in_data[112], input, west, M4, 0.042, 148.332
+   bs_in_data[113], input, west, M6, 0.035, 149.008
+   bs_in_data[114], input, west, M6, 0.035, 129.680
+   bs_in_data[115], input, west, M4, 0.042, 131.052
+   bs_in_data[116], input, west, M6, 0.035, 150.800
+   bs_in_data[117], input, west, M4, 0.042, 150.060
+   bs_in_data[118], input, west, M4, 0.042, 151.212
+   bs_in_data[119], input, west, M4, 0.042, 128.844
+   bs_in_data[120], input, west, M4, 0.042, 146.604
+   bs_in_data[121], input, west, M4, 0.042, 134.508
+   bs_in_data[122], input, west, M6, 0.035, 146.960
+   bs_in_data[123], input, west, M6, 0.035, 138.512
+   bs_in_data[124], input, west, M4, 0.042, 147.372
+   bs_in_data[125], input, west, M4, 0.042, 139.404
+   bs_in_data[126], input, west, M6, 0.035, 130.704
+   bs_in_data[127], input, west, M6, 0.035, 151.056
+   bs_in_engine[0], input, west, M6, 0.035, 132.752
+   bs_in_engine[1], input, west, M4, 0.042, 132.684
+   bs_in_engine[2], input, west, M4, 0.042, 132.300
+   bs_in_first, input, west, M4, 0.042, 150.732
+   bs_in_last, input, west, M4, 0.042, 129.996
+   bs_in_ready[0], output, west, M6, 0.035, 134.288
+   bs_in_ready[1], output, west, M6, 0.035, 131.728
+   bs_in_ready[2], output, west, M6, 0.035, 133.264
+   bs_in_ready[3], output, west, M4, 0.042, 131.820
+   bs_in_ready[4], output, west, M6, 0.035, 132.624
+   bs_in_ready[5], output, west, M6, 0.035, 131.856
+   bs_in_ready[6], output, west, M4, 0.042, 133.164
+   bs_in_ready[7], output, west, M6, 0.035, 133.392
+   bs_in_valid, input, west, M4, 0.042, 132.492
+   se_out_data[0], output, east, M4, 558.102, 158.796
+   se_out_data[1], output, east, M6, 558.110, 152.464
+   se_out_data[2], output, east, M4, 558.102, 154.284
+   se_out_data[3], output, east, M6, 558.110, 153.104
+   se_out_data[4], output, east, M4, 558.102, 130.764
+   se_out_data[5], output, east, M4, 558.102, 123.660
+   se_out_data[6], output, east, M6, 558.110, 122.384
+   se_out_data[7], output, east, M4, 558.102, 140.460
+   se_out_data[8], output, east, M4, 558.102, 149.868
+   se_out_data[9], output, east, M6, 558.110, 131.472
+   se_out_data[10], output, east, M6, 558.110, 124.688
+   se_out_data[11], output, east, M4, 558.102, 153.228
+   se_out_data[12], output, east, M4, 558.102, 127.500
+   se_out_data[13], output, east, M4, 558.102, 122.412
+   se_out_data[14], output, east, M6, 558.110, 129.808
+   se_out_data[15], output, east, M6, 558.110, 158.608
+   se_out_data[16], output, east, M4, 558.102, 158.892
+   se_out_data[17], output, east, M4, 558.102, 126.252
+   se_out_data[18], output, east, M4, 558.102, 156.012
+   se_out_data[19], output, east, M4, 558.102, 150.924
+   se_out_data[20], output, east, M4, 558.102, 158.988
+   se_out_data[21], output, east, M4, 558.102, 125.388
+   se_out_data[22], output, east, M4, 558.102, 128.172
+   se_out_data[23], output, east, M4, 558.102, 156.972
+   se_out_data[24], output, east, M6, 558.110, 121.744
+   se_out_data[25], output, east, M6, 558.110, 124.816
+   se_out_data[26], output, east, M6, 558.110, 122.768
+   se_out_data[27], output, east, M4, 558.102, 131.436
+   se_out_data[28], output, east, M6, 558.110, 129.936
+   se_out_data[29], output, east, M6, 558.110, 127.888
+   se_out_data[30], output, east, M4, 558.102, 122.604
+   se_out_data[31], output, east, M4, 558.102, 156.780
+   se_out_data[32], output, east, M6, 558.110, 122.640
+   se_out_data[33], output, east, M6, 558.110, 158.736
+   se_out_data[34], output, east, M4, 558.102, 139.692
+   se_out_data[35], output, east, M4, 558.102, 158.604
+   se_out_data[36], output, east, M4, 558.102, 125.772
+   se_out_data[37], output, east, M4, 558.102, 145.740
+   se_out_data[38], output, east, M4, 558.102, 143.052
+   se_out_data[39], output, east, M6, 558.110, 136.336
+   se_out_data[40], output, east, M4, 558.102, 151.116
+   se_out_data[41], output, east, M4, 558.102, 144.684
+   se_out_data[42], output, east, M6, 558.110, 141.328
+   se_out_data[43], output, east, M4, 558.102, 154.188
+   se_out_data[44], output, east, M4, 558.102, 147.948
+   se_out_data[45], output, east, M4, 558.102, 140.940
+   se_out_data[46], output, east, M4, 558.102, 145.068
+   se_out_data[47], output, east, M6, 558.110, 141.968
+   se_out_data[48], output, east, M4, 558.102, 156.492
+   se_out_data[49], output, east, M4, 558.102, 128.652
+   se_out_data[50], output, east, M4, 558.102, 130.476
+   se_out_data[51], output, east, M4, 558.102, 149.580
+   se_out_data[52], output, east, M4, 558.102, 132.492
+   se_out_data[53], output, east, M4, 558.102, 150.636
+   se_out_data[54], output, east, M6, 558.110, 121.360
+   se_out_data[55], output, east, M6, 558.110, 137.232
+   se_out_data[56], output, east, M6, 558.110, 153.488
+   se_out_data[57], output, east, M4, 558.102, 149.100
+   se_out_data[58], output, east, M4, 558.102, 156.588
+   se_out_data[59], output, east, M4, 558.102, 138.060
+   se_out_data[60], output, east, M6, 558.110, 122.512
+   se_out_data[61], output, east, M4, 558.102, 155.820
+   se_out_data[62], output, east, M4, 558.102, 153.708
+   se_out_data[63], output, east, M4, 558.102, 130.572
+   se_out_data[64], output, east, M6, 558.110, 139.664
+   se_out_data[65], output, east, M6, 558.110, 158.480
+   se_out_data[66], output, east, M4, 558.102, 129.708
+   se_out_data[67], output, east, M6, 558.110, 129.040
+   se_out_data[68], output, east, M4, 558.102, 139.500
+   se_out_data[69], output, east, M6, 558.110, 123.024
+   se_out_data[70], output, east, M4, 558.102, 134.220
+   se_out_data[71], output, east, M6, 558.110, 125.072
+   se_out_data[72], output, east, M6, 558.110, 123.664
+   se_out_data[73], output, east, M6, 558.110, 143.120
+   se_out_data[74], output, east, M6, 558.110, 148.880
+   se_out_data[75], output, east, M4, 558.102, 135.084
+   se_out_data[76], output, east, M4, 558.102, 122.796
+   se_out_data[77], output, east, M6, 558.110, 138.000
+   se_out_data[78], output, east, M6, 558.110, 152.208
+   se_out_data[79], output, east, M6, 558.110, 124.560
+   se_out_data[80], output, east, M6, 558.110, 127.632
+   se_out_data[81], output, east, M4, 558.102, 139.404
+   se_out_data[82], output, east, M4, 558.102, 129.132
+   se_out_data[83], output, east, M6, 558.110, 156.048
+   se_out_data[84], output, east, M4, 558.102, 155.052
+   se_out_data[85], output, east, M4, 558.102, 149.964
+   se_out_data[86], output, east, M4, 558.102, 148.908
+   se_out_data[87], output, east, M4, 558.102, 148.812
+   se_out_data[88], output, east, M4, 558.102, 135.180
+   se_out_data[89], output, east, M6, 558.110, 152.336
+   se_out_data[90], output, east, M6, 558.110, 133.776
+   se_out_data[91], output, east, M4, 558.102, 121.932
+   se_out_data[92], output, east, M4, 558.102, 121.740
+   se_out_data[93], output, east, M4, 558.102, 129.516
+   se_out_data[94], output, east, M6, 558.110, 125.968
+   se_out_data[95], output, east, M4, 558.102, 134.412
+   se_out_data[96], output, east, M4, 558.102, 127.020
+   se_out_data[97], output, east, M4, 558.102, 136.428
+   se_out_data[98], output, east, M4, 558.102, 156.876
+   se_out_data[99], output, east, M4, 558.102, 147.180
+   se_out_data[100], output, east, M4, 558.102, 136.908
+   se_out_data[101], output, east, M4, 558.102, 140.748
+   se_out_data[102], output, east, M4, 558.102, 151.596
+   se_out_data[103], output, east, M4, 558.102, 153.900
+   se_out_data[104], output, east, M6, 558.110, 151.568
+   se_out_data[105], output, east, M6, 558.110, 138.384
+   se_out_data[106], output, east, M6, 558.110, 132.880
+   se_out_data[107], output, east, M6, 558.110, 142.864
+   se_out_data[108], output, east, M6, 558.110, 141.712
+   se_out_data[109], output, east, M4, 558.102, 133.644
+   se_out_data[110], output, east, M4, 558.102, 132.204
+   se_out_data[111], output, east, M6, 558.110, 154.640
+   se_out_data[112], output, east, M4, 558.102, 131.532
+   se_out_data[113], output, east, M4, 558.102, 142.764
+   se_out_data[114], output, east, M6, 558.110, 132.624
+   se_out_data[115], output, east, M4, 558.102, 135.372
+   se_out_data[116], output, east, M6, 558.110, 126.736
+   se_out_data[117], output, east, M6, 558.110, 136.720
+   se_out_data[118], output, east, M4, 558.102, 123.756
+   se_out_data[119], output, east, M4, 558.102, 138.732
+   se_out_data[120], output, east, M4, 558.102, 121.548
+   se_out_data[121], output, east, M4, 558.102, 135.468
+   se_out_data[122], output, east, M4, 558.102, 126.540
+   se_out_data[123], output, east, M6, 558.110, 139.536
+   se_out_data[124], output, east, M4, 558.102, 136.140
+   se_out_data[125], output, east, M4, 558.102, 133.452
+   se_out_data[126], output, east, M6, 558.110, 137.744
+   se_out_data[127], output, east, M6, 558.110, 156.816
+   se_out_data[128], output, east, M6, 558.110, 157.456
+   se_out_data[129], output, east, M4, 558.102, 152.076
+   se_out_data[130], output, east, M4, 558.102, 154.764
+   se_out_data[131], output, east, M6, 558.110, 153.360
+   se_out_data[132], output, east, M4, 558.102, 131.148
+   se_out_data[133], output, east, M6, 558.110, 123.792
+   se_out_data[134], output, east, M4, 558.102, 121.164
+   se_out_data[135], output, east, M4, 558.102, 140.364
+   se_out_data[136], output, east, M4, 558.102, 149.676
+   se_out_data[137], output, east, M6, 558.110, 131.344
+   se_out_data[138], output, east, M4, 558.102, 124.332
+   se_out_data[139], output, east, M4, 558.102, 152.940
+   se_out_data[140], output, east, M4, 558.102, 127.404
+   se_out_data[141], output, east, M6, 558.110, 120.848
+   se_out_data[142], output, east, M4, 558.102, 129.996
+   se_out_data[143], output, east, M4, 558.102, 157.932
+   se_out_data[144], output, east, M4, 558.102, 157.260
+   se_out_data[145], output, east, M4, 558.102, 126.156
+   se_out_data[146], output, east, M6, 558.110, 156.688
+   se_out_data[147], output, east, M4, 558.102, 150.540
+   se_out_data[148], output, east, M6, 558.110, 157.712
+   se_out_data[149], output, east, M6, 558.110, 125.328
+   se_out_data[150], output, east, M6, 558.110, 128.144
+   se_out_data[151], output, east, M6, 558.110, 157.840
+   se_out_data[152], output, east, M4, 558.102, 120.876
+   se_out_data[153], output, east, M6, 558.110, 124.432
+   se_out_data[154], output, east, M6, 558.110, 120.976
+   se_out_data[155], output, east, M4, 558.102, 131.916
+   se_out_data[156], output, east, M4, 558.102, 130.284
+   se_out_data[157], output, east, M4, 558.102, 127.980
+   se_out_data[158], output, east, M6, 558.110, 121.104
+   se_out_data[159], output, east, M6, 558.110, 155.920
+   se_out_data[160], output, east, M6, 558.110, 121.232
+   se_out_data[161], output, east, M4, 558.102, 157.644
+   se_out_data[162], output, east, M4, 558.102, 140.268
+   se_out_data[163], output, east, M4, 558.102, 157.740
+   se_out_data[164], output, east, M4, 558.102, 125.292
+   se_out_data[165], output, east, M4, 558.102, 145.932
+   se_out_data[166], output, east, M4, 558.102, 144.012
+   se_out_data[167], output, east, M4, 558.102, 136.236
+   se_out_data[168], output, east, M6, 558.110, 151.312
+   se_out_data[169], output, east, M6, 558.110, 144.784
+   se_out_data[170], output, east, M4, 558.102, 141.516
+   se_out_data[171], output, east, M4, 558.102, 154.572
+   se_out_data[172], output, east, M4, 558.102, 147.468
+   se_out_data[173], output, east, M6, 558.110, 140.944
+   se_out_data[174], output, east, M4, 558.102, 144.972
+   se_out_data[175], output, east, M6, 558.110, 141.840
+   se_out_data[176], output, east, M4, 558.102, 157.356
+   se_out_data[177], output, east, M6, 558.110, 128.528
+   se_out_data[178], output, east, M4, 558.102, 130.380
+   se_out_data[179], output, east, M6, 558.110, 149.776
+   se_out_data[180], output, east, M4, 558.102, 132.684
+   se_out_data[181], output, east, M6, 558.110, 150.672
+   se_out_data[182], output, east, M4, 558.102, 120.972
+   se_out_data[183], output, east, M4, 558.102, 137.292
+   se_out_data[184], output, east, M4, 558.102, 153.420
+   se_out_data[185], output, east, M4, 558.102, 149.196
+   se_out_data[186], output, east, M6, 558.110, 156.944
+   se_out_data[187], output, east, M4, 558.102, 137.964
+   se_out_data[188], output, east, M4, 558.102, 121.068
+   se_out_data[189], output, east, M4, 558.102, 156.204
+   se_out_data[190], output, east, M6, 558.110, 153.744
+   se_out_data[191], output, east, M4, 558.102, 130.668
+   se_out_data[192], output, east, M4, 558.102, 139.596
+   se_out_data[193], output, east, M4, 558.102, 157.836
+   se_out_data[194], output, east, M4, 558.102, 129.804
+   se_out_data[195], output, east, M4, 558.102, 128.844
+   se_out_data[196], output, east, M4, 558.102, 139.212
+   se_out_data[197], output, east, M4, 558.102, 122.988
+   se_out_data[198], output, east, M6, 558.110, 134.288
+   se_out_data[199], output, east, M4, 558.102, 124.716
+   se_out_data[200], output, east, M6, 558.110, 122.128
+   se_out_data[201], output, east, M4, 558.102, 142.572
+   se_out_data[202], output, east, M4, 558.102, 148.428
+   se_out_data[203], output, east, M6, 558.110, 135.184
+   se_out_data[204], output, east, M4, 558.102, 120.780
+   se_out_data[205], output, east, M4, 558.102, 138.444
+   se_out_data[206], output, east, M4, 558.102, 151.980
+   se_out_data[207], output, east, M6, 558.110, 123.920
+   se_out_data[208], output, east, M4, 558.102, 127.308
+   se_out_data[209], output, east, M4, 558.102, 139.020
+   se_out_data[210], output, east, M6, 558.110, 128.912
+   se_out_data[211], output, east, M6, 558.110, 156.176
+   se_out_data[212], output, east, M4, 558.102, 154.956
+   se_out_data[213], output, east, M4, 558.102, 150.060
+   se_out_data[214], output, east, M4, 558.102, 148.620
+   se_out_data[215], output, east, M6, 558.110, 148.624
+   se_out_data[216], output, east, M6, 558.110, 134.928
+   se_out_data[217], output, east, M4, 558.102, 152.652
+   se_out_data[218], output, east, M4, 558.102, 134.028
+   se_out_data[219], output, east, M6, 558.110, 121.616
+   se_out_data[220], output, east, M6, 558.110, 120.720
+   se_out_data[221], output, east, M6, 558.110, 129.424
+   se_out_data[222], output, east, M6, 558.110, 126.096
+   se_out_data[223], output, east, M4, 558.102, 134.604
+   se_out_data[224], output, east, M4, 558.102, 127.116
+   se_out_data[225], output, east, M6, 558.110, 136.592
+   se_out_data[226], output, east, M4, 558.102, 157.452
+   se_out_data[227], output, east, M4, 558.102, 146.124
+   se_out_data[228], output, east, M4, 558.102, 136.812
+   se_out_data[229], output, east, M4, 558.102, 141.228
+   se_out_data[230], output, east, M4, 558.102, 151.020
+   se_out_data[231], output, east, M4, 558.102, 154.092
+   se_out_data[232], output, east, M4, 558.102, 151.500
+   se_out_data[233], output, east, M6, 558.110, 138.256
+   se_out_data[234], output, east, M6, 558.110, 133.008
+   se_out_data[235], output, east, M4, 558.102, 143.820
+   se_out_data[236], output, east, M4, 558.102, 141.900
+   se_out_data[237], output, east, M6, 558.110, 133.392
+   se_out_data[238], output, east, M4, 558.102, 132.012
+   se_out_data[239], output, east, M6, 558.110, 154.768
+   se_out_data[240], output, east, M4, 558.102, 131.628
+   se_out_data[241], output, east, M4, 558.102, 143.436
+   se_out_data[242], output, east, M4, 558.102, 132.780
+   se_out_data[243], output, east, M4, 558.102, 135.660
+   se_out_data[244], output, east, M4, 558.102, 126.828
+   se_out_data[245], output, east, M6, 558.110, 137.104
+   se_out_data[246], output, east, M4, 558.102, 122.700
+   se_out_data[247], output, east, M6, 558.110, 138.768
+   se_out_data[248], output, east, M4, 558.102, 120.684
+   se_out_data[249], output, east, M6, 558.110, 134.416
+   se_out_data[250], output, east, M6, 558.110, 126.352
+   se_out_data[251], output, east, M6, 558.110, 140.176
+   se_out_data[252], output, east, M4, 558.102, 135.948
+   se_out_data[253], output, east, M4, 558.102, 133.164
+   se_out_data[254], output, east, M4, 558.102, 137.580
+   se_out_data[255], output, east, M6, 558.110, 157.584
+   se_out_data[256], output, east, M4, 558.102, 159.372
+   se_out_data[257], output, east, M4, 558.102, 152.268
+   se_out_data[258], output, east, M4, 558.102, 155.628
+   se_out_data[259], output, east, M6, 558.110, 153.232
+   se_out_data[260], output, east, M4, 558.102, 130.860
+   se_out_data[261], output, east, M6, 558.110, 123.536
+   se_out_data[262], output, east, M6, 558.110, 122.256
+   se_out_data[263], output, east, M4, 558.102, 140.652
+   se_out_data[264], output, east, M4, 558.102, 149.772
+   se_out_data[265], output, east, M6, 558.110, 131.728
+   se_out_data[266], output, east, M4, 558.102, 124.428
+   se_out_data[267], output, east, M4, 558.102, 153.036
+   se_out_data[268], output, east, M6, 558.110, 127.504
+   se_out_data[269], output, east, M6, 558.110, 120.336
+   se_out_data[270], output, east, M4, 558.102, 129.900
+   se_out_data[271], output, east, M6, 558.110, 159.376
+   se_out_data[272], output, east, M4, 558.102, 159.084
+   se_out_data[273], output, east, M6, 558.110, 126.224
+   se_out_data[274], output, east, M4, 558.102, 156.396
+   se_out_data[275], output, east, M4, 558.102, 150.732
+   se_out_data[276], output, east, M6, 558.110, 158.992
+   se_out_data[277], output, east, M4, 558.102, 125.580
+   se_out_data[278], output, east, M4, 558.102, 128.268
+   se_out_data[279], output, east, M6, 558.110, 158.864
+   se_out_data[280], output, east, M4, 558.102, 120.108
+   se_out_data[281], output, east, M4, 558.102, 124.140
+   se_out_data[282], output, east, M4, 558.102, 121.836
+   se_out_data[283], output, east, M4, 558.102, 131.340
+   se_out_data[284], output, east, M6, 558.110, 130.064
+   se_out_data[285], output, east, M4, 558.102, 127.884
+   se_out_data[286], output, east, M4, 558.102, 121.644
+   se_out_data[287], output, east, M6, 558.110, 157.200
+   se_out_data[288], output, east, M4, 558.102, 121.452
+   se_out_data[289], output, east, M6, 558.110, 159.248
+   se_out_data[290], output, east, M4, 558.102, 139.980
+   se_out_data[291], output, east, M4, 558.102, 159.180
+   se_out_data[292], output, east, M6, 558.110, 125.456
+   se_out_data[293], output, east, M6, 558.110, 145.808
+   se_out_data[294], output, east, M6, 558.110, 143.760
+   se_out_data[295], output, east, M6, 558.110, 136.208
+   se_out_data[296], output, east, M4, 558.102, 151.404
+   se_out_data[297], output, east, M4, 558.102, 144.780
+   se_out_data[298], output, east, M6, 558.110, 141.584
+   se_out_data[299], output, east, M6, 558.110, 154.512
+   se_out_data[300], output, east, M4, 558.102, 147.372
+   se_out_data[301], output, east, M4, 558.102, 141.036
+   se_out_data[302], output, east, M6, 558.110, 145.168
+   se_out_data[303], output, east, M4, 558.102, 141.324
+   se_out_data[304], output, east, M4, 558.102, 158.508
+   se_out_data[305], output, east, M6, 558.110, 128.656
+   se_out_data[306], output, east, M6, 558.110, 130.704
+   se_out_data[307], output, east, M6, 558.110, 149.904
+   se_out_data[308], output, east, M4, 558.102, 132.396
+   se_out_data[309], output, east, M6, 558.110, 150.544
+   se_out_data[310], output, east, M4, 558.102, 120.012
+   se_out_data[311], output, east, M6, 558.110, 137.360
+   se_out_data[312], output, east, M6, 558.110, 154.128
+   se_out_data[313], output, east, M6, 558.110, 149.136
+   se_out_data[314], output, east, M4, 558.102, 157.164
+   se_out_data[315], output, east, M4, 558.102, 138.252
+   se_out_data[316], output, east, M6, 558.110, 120.208
+   se_out_data[317], output, east, M4, 558.102, 156.300
+   se_out_data[318], output, east, M4, 558.102, 154.668
+   se_out_data[319], output, east, M4, 558.102, 130.956
+   se_out_data[320], output, east, M4, 558.102, 139.884
+   se_out_data[321], output, east, M4, 558.102, 159.276
+   se_out_data[322], output, east, M4, 558.102, 130.092
+   se_out_data[323], output, east, M4, 558.102, 128.940
+   se_out_data[324], output, east, M6, 558.110, 139.152
+   se_out_data[325], output, east, M4, 558.102, 122.508
+   se_out_data[326], output, east, M4, 558.102, 134.316
+   se_out_data[327], output, east, M6, 558.110, 124.944
+   se_out_data[328], output, east, M4, 558.102, 122.892
+   se_out_data[329], output, east, M6, 558.110, 142.608
+   se_out_data[330], output, east, M6, 558.110, 148.496
+   se_out_data[331], output, east, M4, 558.102, 134.892
+   se_out_data[332], output, east, M6, 558.110, 121.872
+   se_out_data[333], output, east, M4, 558.102, 138.348
+   se_out_data[334], output, east, M4, 558.102, 152.364
+   se_out_data[335], output, east, M6, 558.110, 124.304
+   se_out_data[336], output, east, M6, 558.110, 127.376
+   se_out_data[337], output, east, M6, 558.110, 139.280
+   se_out_data[338], output, east, M6, 558.110, 128.784
+   se_out_data[339], output, east, M6, 558.110, 156.304
+   se_out_data[340], output, east, M4, 558.102, 155.148
+   se_out_data[341], output, east, M6, 558.110, 150.160
+   se_out_data[342], output, east, M6, 558.110, 148.368
+   se_out_data[343], output, east, M4, 558.102, 148.524
+   se_out_data[344], output, east, M6, 558.110, 135.568
+   se_out_data[345], output, east, M6, 558.110, 152.592
+   se_out_data[346], output, east, M4, 558.102, 133.932
+   se_out_data[347], output, east, M6, 558.110, 120.080
+   se_out_data[348], output, east, M6, 558.110, 119.952
+   se_out_data[349], output, east, M6, 558.110, 129.296
+   se_out_data[350], output, east, M4, 558.102, 125.484
+   se_out_data[351], output, east, M4, 558.102, 134.796
+   se_out_data[352], output, east, M4, 558.102, 126.924
+   se_out_data[353], output, east, M4, 558.102, 136.332
+   se_out_data[354], output, east, M4, 558.102, 158.700
+   se_out_data[355], output, east, M6, 558.110, 145.936
+   se_out_data[356], output, east, M4, 558.102, 137.100
+   se_out_data[357], output, east, M6, 558.110, 141.072
+   se_out_data[358], output, east, M6, 558.110, 151.056
+   se_out_data[359], output, east, M4, 558.102, 153.804
+   se_out_data[360], output, east, M6, 558.110, 151.696
+   se_out_data[361], output, east, M6, 558.110, 138.128
+   se_out_data[362], output, east, M4, 558.102, 133.260
+   se_out_data[363], output, east, M4, 558.102, 143.532
+   se_out_data[364], output, east, M4, 558.102, 141.996
+   se_out_data[365], output, east, M6, 558.110, 133.520
+   se_out_data[366], output, east, M6, 558.110, 132.112
+   se_out_data[367], output, east, M4, 558.102, 154.860
+   se_out_data[368], output, east, M4, 558.102, 131.724
+   se_out_data[369], output, east, M6, 558.110, 143.504
+   se_out_data[370], output, east, M4, 558.102, 132.588
+   se_out_data[371], output, east, M4, 558.102, 135.564
+   se_out_data[372], output, east, M4, 558.102, 126.444
+   se_out_data[373], output, east, M6, 558.110, 136.848
+   se_out_data[374], output, east, M4, 558.102, 120.204
+   se_out_data[375], output, east, M4, 558.102, 138.828
+   se_out_data[376], output, east, M4, 558.102, 119.916
+   se_out_data[377], output, east, M6, 558.110, 135.312
+   se_out_data[378], output, east, M6, 558.110, 126.480
+   se_out_data[379], output, east, M4, 558.102, 139.788
+   se_out_data[380], output, east, M6, 558.110, 135.824
+   se_out_data[381], output, east, M4, 558.102, 133.356
+   se_out_data[382], output, east, M4, 558.102, 137.772
+   se_out_data[383], output, east, M6, 558.110, 159.120
+   se_out_data[384], output, east, M6, 558.110, 157.968
+   se_out_data[385], output, east, M6, 558.110, 152.080
+   se_out_data[386], output, east, M6, 558.110, 155.024
+   se_out_data[387], output, east, M6, 558.110, 152.976
+   se_out_data[388], output, east, M6, 558.110, 131.088
+   se_out_data[389], output, east, M4, 558.102, 123.564
+   se_out_data[390], output, east, M4, 558.102, 122.316
+   se_out_data[391], output, east, M6, 558.110, 140.432
+   se_out_data[392], output, east, M6, 558.110, 149.648
+   se_out_data[393], output, east, M6, 558.110, 131.600
+   se_out_data[394], output, east, M4, 558.102, 124.620
+   se_out_data[395], output, east, M4, 558.102, 153.132
+   se_out_data[396], output, east, M4, 558.102, 127.596
+   se_out_data[397], output, east, M4, 558.102, 122.124
+   se_out_data[398], output, east, M4, 558.102, 130.188
+   se_out_data[399], output, east, M6, 558.110, 158.224
+   se_out_data[400], output, east, M4, 558.102, 158.028
+   se_out_data[401], output, east, M4, 558.102, 126.060
+   se_out_data[402], output, east, M6, 558.110, 155.792
+   se_out_data[403], output, east, M6, 558.110, 150.800
+   se_out_data[404], output, east, M4, 558.102, 158.124
+   se_out_data[405], output, east, M6, 558.110, 125.584
+   se_out_data[406], output, east, M6, 558.110, 128.016
+   se_out_data[407], output, east, M6, 558.110, 157.072
+   se_out_data[408], output, east, M4, 558.102, 120.492
+   se_out_data[409], output, east, M4, 558.102, 124.236
+   se_out_data[410], output, east, M4, 558.102, 121.260
+   se_out_data[411], output, east, M6, 558.110, 131.856
+   se_out_data[412], output, east, M6, 558.110, 130.192
+   se_out_data[413], output, east, M4, 558.102, 127.788
+   se_out_data[414], output, east, M6, 558.110, 121.488
+   se_out_data[415], output, east, M6, 558.110, 156.432
+   se_out_data[416], output, east, M4, 558.102, 121.356
+   se_out_data[417], output, east, M6, 558.110, 158.096
+   se_out_data[418], output, east, M4, 558.102, 140.172
+   se_out_data[419], output, east, M4, 558.102, 158.316
+   se_out_data[420], output, east, M4, 558.102, 125.676
+   se_out_data[421], output, east, M6, 558.110, 146.192
+   se_out_data[422], output, east, M6, 558.110, 143.632
+   se_out_data[423], output, east, M6, 558.110, 136.080
+   se_out_data[424], output, east, M4, 558.102, 151.212
+   se_out_data[425], output, east, M6, 558.110, 144.912
+   se_out_data[426], output, east, M4, 558.102, 141.420
+   se_out_data[427], output, east, M6, 558.110, 154.000
+   se_out_data[428], output, east, M6, 558.110, 147.472
+   se_out_data[429], output, east, M6, 558.110, 140.816
+   se_out_data[430], output, east, M6, 558.110, 145.040
+   se_out_data[431], output, east, M4, 558.102, 141.612
    se_out_data[432], output, east, M4, 558.102, 157.068
-   se_out_data[433], output, east, M4, 558.102, 156.972
-   se_out_data[434], output, east, M6, 558.110, 156.816
-   se_out_data[435], output, east, M4, 558.102, 157.164
-   se_out_data[436], output, east, M4, 558.102, 156.780
-   se_out_data[437], output, east, M6, 558.110, 156.688
-   se_out_data[438], output, east, M6, 558.110, 154.000
-   se_out_data[439], output, east, M4, 558.102, 154.092
-   se_out_data[440], output, east, M4, 558.102, 153.612
-   se_out_data[441], output, east, M6, 558.110, 153.488
-   se_out_data[442], output, east, M4, 558.102, 152.652
-   se_out_data[443], output, east, M4, 558.102, 152.364
-   se_out_data[444], output, east, M6, 558.110, 128.400
-   se_out_data[445], output, east, M4, 558.102, 129.420
-   se_out_data[446], output, east, M4, 558.102, 128.748
-   se_out_data[447], output, east, M4, 558.102, 128.364
-   se_out_data[448], output, east, M4, 558.102, 129.900
-   se_out_data[449], output, east, M6, 558.110, 130.064
-   se_out_data[450], output, east, M4, 558.102, 148.620
-   se_out_data[451], output, east, M4, 558.102, 149.580
-   se_out_data[452], output, east, M6, 558.110, 150.032
-   se_out_data[453], output, east, M4, 558.102, 148.332
-   se_out_data[454], output, east, M4, 558.102, 148.140
-   se_out_data[455], output, east, M6, 558.110, 149.904
-   se_out_data[456], output, east, M4, 558.102, 146.316
-   se_out_data[457], output, east, M6, 558.110, 145.552
-   se_out_data[458], output, east, M4, 558.102, 144.876
-   se_out_data[459], output, east, M6, 558.110, 146.704
-   se_out_data[460], output, east, M6, 558.110, 144.784
-   se_out_data[461], output, east, M4, 558.102, 147.276
-   se_out_data[462], output, east, M4, 558.102, 134.892
-   se_out_data[463], output, east, M6, 558.110, 135.312
-   se_out_data[464], output, east, M6, 558.110, 135.824
-   se_out_data[465], output, east, M6, 558.110, 135.952
-   se_out_data[466], output, east, M6, 558.110, 134.672
-   se_out_data[467], output, east, M4, 558.102, 136.044
-   se_out_data[468], output, east, M6, 558.110, 155.664
-   se_out_data[469], output, east, M6, 558.110, 155.152
-   se_out_data[470], output, east, M6, 558.110, 155.792
-   se_out_data[471], output, east, M4, 558.102, 155.244
-   se_out_data[472], output, east, M4, 558.102, 155.820
-   se_out_data[473], output, east, M4, 558.102, 155.628
-   se_out_data[474], output, east, M4, 558.102, 125.388
-   se_out_data[475], output, east, M4, 558.102, 124.236
-   se_out_data[476], output, east, M6, 558.110, 125.328
-   se_out_data[477], output, east, M6, 558.110, 124.304
-   se_out_data[478], output, east, M6, 558.110, 124.560
-   se_out_data[479], output, east, M4, 558.102, 125.292
-   se_out_data[480], output, east, M4, 558.102, 146.508
-   se_out_data[481], output, east, M6, 558.110, 146.576
-   se_out_data[482], output, east, M4, 558.102, 145.740
-   se_out_data[483], output, east, M4, 558.102, 145.260
-   se_out_data[484], output, east, M6, 558.110, 145.296
-   se_out_data[485], output, east, M6, 558.110, 146.960
-   se_out_data[486], output, east, M4, 558.102, 131.436
-   se_out_data[487], output, east, M6, 558.110, 131.472
-   se_out_data[488], output, east, M4, 558.102, 132.492
-   se_out_data[489], output, east, M4, 558.102, 132.780
-   se_out_data[490], output, east, M4, 558.102, 131.820
-   se_out_data[491], output, east, M4, 558.102, 132.588
-   se_out_data[492], output, east, M4, 558.102, 131.052
-   se_out_data[493], output, east, M6, 558.110, 130.320
-   se_out_data[494], output, east, M6, 558.110, 129.936
-   se_out_data[495], output, east, M4, 558.102, 130.860
-   se_out_data[496], output, east, M6, 558.110, 129.424
-   se_out_data[497], output, east, M6, 558.110, 131.088
-   se_out_data[498], output, east, M4, 558.102, 133.356
-   se_out_data[499], output, east, M4, 558.102, 134.220
-   se_out_data[500], output, east, M4, 558.102, 133.452
-   se_out_data[501], output, east, M6, 558.110, 133.392
-   se_out_data[502], output, east, M4, 558.102, 134.604
-   se_out_data[503], output, east, M4, 558.102, 134.508
-   se_out_data[504], output, east, M6, 558.110, 137.616
-   se_out_data[505], output, east, M4, 558.102, 137.100
-   se_out_data[506], output, east, M4, 558.102, 137.004
-   se_out_data[507], output, east, M6, 558.110, 137.872
-   se_out_data[508], output, east, M4, 558.102, 138.156
-   se_out_data[509], output, east, M6, 558.110, 140.816
-   se_out_data[510], output, east, M6, 558.110, 139.792
-   se_out_data[511], output, east, M4, 558.102, 139.692
-   se_out_engine[0], output, east, M4, 558.102, 141.516
-   se_out_engine[1], output, east, M4, 558.102, 141.228
-   se_out_engine[2], output, east, M6, 558.110, 140.944
-   se_out_engine[3], output, east, M6, 558.110, 142.224
-   se_out_engine[4], output, east, M6, 558.110, 141.840
-   se_out_engine[5], output, east, M4, 558.102, 141.900
-   se_out_engine[6], output, east, M4, 558.102, 144.492
-   se_out_engine[7], output, east, M4, 558.102, 144.588
-   se_out_engine[8], output, east, M6, 558.110, 144.528
-   se_out_engine[9], output, east, M6, 558.110, 145.936
-   se_out_engine[10], output, east, M4, 558.102, 145.932
-   se_out_engine[11], output, east, M4, 558.102, 146.028
-   se_out_first[0], output, east, M4, 558.102, 140.844
-   se_out_first[1], output, east, M6, 558.110, 141.328
-   se_out_first[2], output, east, M4, 558.102, 142.188
-   se_out_first[3], output, east, M6, 558.110, 142.480
-   se_out_last[0], output, east, M4, 558.102, 140.748
-   se_out_last[1], output, east, M6, 558.110, 141.200
-   se_out_last[2], output, east, M6, 558.110, 142.096
-   se_out_last[3], output, east, M4, 558.102, 142.476
-   se_out_ready[0], input, east, M4, 558.102, 141.612
-   se_out_ready[1], input, east, M4, 558.102, 141.420
-   se_out_ready[2], input, east, M4, 558.102, 140.940
-   se_out_ready[3], input, east, M4, 558.102, 140.652
-   se_out_ready[4], input, east, M4, 558.102, 141.324
-   se_out_ready[5], input, east, M6, 558.110, 141.584
-   se_out_ready[6], input, east, M4, 558.102, 141.036
-   se_out_ready[7], input, east, M6, 558.110, 141.072
-   se_out_ready[8], input, east, M4, 558.102, 142.284
-   se_out_ready[9], input, east, M4, 558.102, 142.572
-   se_out_ready[10], input, east, M6, 558.110, 141.968
-   se_out_ready[11], input, east, M4, 558.102, 141.708
-   se_out_ready[12], input, east, M6, 558.110, 142.352
-   se_out_ready[13], input, east, M4, 558.102, 142.380
-   se_out_ready[14], input, east, M4, 558.102, 141.996
-   se_out_ready[15], input, east, M4, 558.102, 142.092
-   se_out_ready[16], input, east, M4, 558.102, 143.724
-   se_out_ready[17], input, east, M4, 558.102, 143.916
-   se_out_ready[18], input, east, M4, 558.102, 143.628
-   se_out_ready[19], input, east, M4, 558.102, 143.532
-   se_out_ready[20], input, east, M6, 558.110, 143.760
-   se_out_ready[21], input, east, M4, 558.102, 144.012
-   se_out_ready[22], input, east, M4, 558.102, 144.300
-   se_out_ready[23], input, east, M4, 558.102, 144.396
-   se_out_ready[24], input, east, M4, 558.102, 145.068
-   se_out_ready[25], input, east, M6, 558.110, 145.168
-   se_out_ready[26], input, east, M6, 558.110, 144.656
-   se_out_ready[27], input, east, M6, 558.110, 144.400
-   se_out_ready[28], input, east, M4, 558.102, 145.164
-   se_out_ready[29], input, east, M6, 558.110, 145.424
-   se_out_ready[30], input, east, M4, 558.102, 144.972
-   se_out_ready[31], input, east, M4, 558.102, 144.780
-   se_out_valid[0], output, east, M6, 558.110, 141.456
-   se_out_valid[1], output, east, M4, 558.102, 141.804
-   se_out_valid[2], output, east, M6, 558.110, 143.632
-   se_out_valid[3], output, east, M6, 558.110, 143.504
-   irq, output, north, M5, 251.052, 279.138
-   s_axil_araddr[0], input, north, M7, 308.240, 279.146
-   s_axil_araddr[1], input, north, M5, 308.172, 279.138
-   s_axil_araddr[2], input, north, M7, 250.896, 279.146
-   s_axil_araddr[3], input, north, M5, 250.668, 279.138
-   s_axil_araddr[4], input, north, M5, 250.860, 279.138
-   s_axil_araddr[5], input, north, M7, 250.640, 279.146
-   s_axil_araddr[6], input, north, M7, 251.024, 279.146
-   s_axil_araddr[7], input, north, M5, 256.044, 279.138
-   s_axil_araddr[8], input, north, M7, 255.888, 279.146
-   s_axil_araddr[9], input, north, M5, 254.412, 279.138
-   s_axil_araddr[10], input, north, M7, 256.016, 279.146
-   s_axil_araddr[11], input, north, M5, 256.140, 279.138
-   s_axil_arprot[0], input, north, M7, 308.112, 279.146
-   s_axil_arprot[1], input, north, M5, 308.076, 279.138
-   s_axil_arprot[2], input, north, M5, 253.260, 279.138
-   s_axil_arready, output, north, M5, 254.316, 279.138
-   s_axil_arvalid, input, north, M5, 254.124, 279.138
-   s_axil_awaddr[0], input, north, M7, 253.200, 279.146
-   s_axil_awaddr[1], input, north, M7, 252.560, 279.146
-   s_axil_awaddr[2], input, north, M5, 250.764, 279.138
-   s_axil_awaddr[3], input, north, M5, 250.572, 279.138
-   s_axil_awaddr[4], input, north, M7, 250.768, 279.146
-   s_axil_awaddr[5], input, north, M7, 250.512, 279.146
-   s_axil_awaddr[6], input, north, M5, 250.956, 279.138
-   s_axil_awaddr[7], input, north, M5, 255.756, 279.138
-   s_axil_awaddr[8], input, north, M5, 255.468, 279.138
-   s_axil_awaddr[9], input, north, M7, 254.096, 279.146
-   s_axil_awaddr[10], input, north, M5, 255.660, 279.138
-   s_axil_awaddr[11], input, north, M7, 255.760, 279.146
-   s_axil_awprot[0], input, north, M5, 252.492, 279.138
-   s_axil_awprot[1], input, north, M7, 252.432, 279.146
-   s_axil_awprot[2], input, north, M5, 252.396, 279.138
-   s_axil_awready, output, north, M5, 253.836, 279.138
-   s_axil_awvalid, input, north, M5, 253.740, 279.138
-   s_axil_bready, input, north, M7, 254.864, 279.146
-   s_axil_bresp[0], output, north, M7, 258.960, 279.146
-   s_axil_bresp[1], output, north, M5, 257.196, 279.138
-   s_axil_bvalid, output, north, M7, 255.120, 279.146
-   s_axil_rdata[0], output, north, M5, 251.916, 279.138
-   s_axil_rdata[1], output, north, M5, 253.164, 279.138
-   s_axil_rdata[2], output, north, M5, 252.012, 279.138
-   s_axil_rdata[3], output, north, M7, 252.944, 279.146
-   s_axil_rdata[4], output, north, M5, 254.220, 279.138
-   s_axil_rdata[5], output, north, M5, 252.300, 279.138
-   s_axil_rdata[6], output, north, M7, 251.792, 279.146
-   s_axil_rdata[7], output, north, M5, 251.820, 279.138
-   s_axil_rdata[8], output, north, M5, 252.204, 279.138
-   s_axil_rdata[9], output, north, M7, 251.920, 279.146
-   s_axil_rdata[10], output, north, M5, 251.724, 279.138
-   s_axil_rdata[11], output, north, M7, 251.536, 279.146
-   s_axil_rdata[12], output, north, M5, 251.628, 279.138
-   s_axil_rdata[13], output, north, M5, 251.436, 279.138
-   s_axil_rdata[14], output, north, M5, 251.532, 279.138
-   s_axil_rdata[15], output, north, M7, 251.280, 279.146
-   s_axil_rdata[16], output, north, M7, 251.152, 279.146
-   s_axil_rdata[17], output, north, M7, 251.664, 279.146
-   s_axil_rdata[18], output, north, M5, 251.148, 279.138
-   s_axil_rdata[19], output, north, M5, 251.244, 279.138
-   s_axil_rdata[20], output, north, M5, 251.340, 279.138
-   s_axil_rdata[21], output, north, M7, 251.408, 279.146
-   s_axil_rdata[22], output, north, M5, 255.276, 279.138
-   s_axil_rdata[23], output, north, M7, 255.504, 279.146
-   s_axil_rdata[24], output, north, M5, 256.524, 279.138
-   s_axil_rdata[25], output, north, M7, 256.272, 279.146
-   s_axil_rdata[26], output, north, M7, 256.400, 279.146
-   s_axil_rdata[27], output, north, M7, 256.528, 279.146
-   s_axil_rdata[28], output, north, M5, 256.428, 279.138
-   s_axil_rdata[29], output, north, M5, 256.332, 279.138
-   s_axil_rdata[30], output, north, M5, 256.620, 279.138
-   s_axil_rdata[31], output, north, M7, 256.144, 279.146
-   s_axil_rready, input, north, M5, 255.084, 279.138
-   s_axil_rresp[0], output, north, M5, 259.308, 279.138
-   s_axil_rresp[1], output, north, M7, 257.296, 279.146
-   s_axil_rvalid, output, north, M5, 255.372, 279.138
-   s_axil_wdata[0], input, north, M5, 252.108, 279.138
-   s_axil_wdata[1], input, north, M7, 252.048, 279.146
-   s_axil_wdata[2], input, north, M5, 250.476, 279.138
-   s_axil_wdata[3], input, north, M5, 250.188, 279.138
-   s_axil_wdata[4], input, north, M5, 250.092, 279.138
-   s_axil_wdata[5], input, north, M7, 250.128, 279.146
-   s_axil_wdata[6], input, north, M7, 250.384, 279.146
-   s_axil_wdata[7], input, north, M5, 250.284, 279.138
-   s_axil_wdata[8], input, north, M5, 249.612, 279.138
-   s_axil_wdata[9], input, north, M7, 249.872, 279.146
-   s_axil_wdata[10], input, north, M7, 249.744, 279.146
-   s_axil_wdata[11], input, north, M5, 249.804, 279.138
-   s_axil_wdata[12], input, north, M5, 249.516, 279.138
-   s_axil_wdata[13], input, north, M5, 249.900, 279.138
-   s_axil_wdata[14], input, north, M7, 250.256, 279.146
-   s_axil_wdata[15], input, north, M5, 250.380, 279.138
-   s_axil_wdata[16], input, north, M5, 249.996, 279.138
-   s_axil_wdata[17], input, north, M7, 250.000, 279.146
-   s_axil_wdata[18], input, north, M5, 249.708, 279.138
-   s_axil_wdata[19], input, north, M7, 249.616, 279.146
-   s_axil_wdata[20], input, north, M7, 252.816, 279.146
-   s_axil_wdata[21], input, north, M5, 253.068, 279.138
-   s_axil_wdata[22], input, north, M7, 252.688, 279.146
-   s_axil_wdata[23], input, north, M5, 252.588, 279.138
-   s_axil_wdata[24], input, north, M5, 253.548, 279.138
-   s_axil_wdata[25], input, north, M5, 252.684, 279.138
-   s_axil_wdata[26], input, north, M5, 253.452, 279.138
-   s_axil_wdata[27], input, north, M5, 252.780, 279.138
-   s_axil_wdata[28], input, north, M5, 252.972, 279.138
-   s_axil_wdata[29], input, north, M5, 252.876, 279.138
-   s_axil_wdata[30], input, north, M7, 253.072, 279.146
-   s_axil_wdata[31], input, north, M7, 253.840, 279.146
-   s_axil_wready, output, north, M7, 253.712, 279.146
-   s_axil_wstrb[0], input, north, M7, 252.176, 279.146
-   s_axil_wstrb[1], input, north, M7, 253.456, 279.146
-   s_axil_wstrb[2], input, north, M5, 253.932, 279.138
-   s_axil_wstrb[3], input, north, M7, 254.224, 279.146
-   s_axil_wvalid, input, north, M5, 253.644, 279.138
-   scan_en, input, north, M5, 272.076, 279.138
-   scan_in[0], input, north, M7, 249.104, 279.146
-   scan_in[1], input, north, M5, 249.132, 279.138
-   scan_in[2], input, north, M5, 249.228, 279.138
-   scan_in[3], input, north, M7, 249.232, 279.146
-   scan_in[4], input, north, M5, 249.324, 279.138
-   scan_in[5], input, north, M7, 249.360, 279.146
-   scan_in[6], input, north, M5, 249.420, 279.138
-   scan_in[7], input, north, M7, 249.488, 279.146
+   se_out_data[433], output, east, M4, 558.102, 128.556
+   se_out_data[434], output, east, M6, 558.110, 130.576
+   se_out_data[435], output, east, M4, 558.102, 149.484
+   se_out_data[436], output, east, M6, 558.110, 132.496
+   se_out_data[437], output, east, M4, 558.102, 150.828
+   se_out_data[438], output, east, M6, 558.110, 120.592
+   se_out_data[439], output, east, M4, 558.102, 137.196
+   se_out_data[440], output, east, M4, 558.102, 153.324
+   se_out_data[441], output, east, M4, 558.102, 149.292
+   se_out_data[442], output, east, M4, 558.102, 156.684
+   se_out_data[443], output, east, M6, 558.110, 137.872
+   se_out_data[444], output, east, M4, 558.102, 120.588
+   se_out_data[445], output, east, M4, 558.102, 155.916
+   se_out_data[446], output, east, M4, 558.102, 153.996
+   se_out_data[447], output, east, M6, 558.110, 130.832
+   se_out_data[448], output, east, M6, 558.110, 139.792
+   se_out_data[449], output, east, M4, 558.102, 158.220
+   se_out_data[450], output, east, M4, 558.102, 129.612
+   se_out_data[451], output, east, M4, 558.102, 128.748
+   se_out_data[452], output, east, M6, 558.110, 139.408
+   se_out_data[453], output, east, M6, 558.110, 122.896
+   se_out_data[454], output, east, M6, 558.110, 134.160
+   se_out_data[455], output, east, M4, 558.102, 124.812
+   se_out_data[456], output, east, M6, 558.110, 123.280
+   se_out_data[457], output, east, M4, 558.102, 142.284
+   se_out_data[458], output, east, M4, 558.102, 148.716
+   se_out_data[459], output, east, M6, 558.110, 135.056
+   se_out_data[460], output, east, M4, 558.102, 122.028
+   se_out_data[461], output, east, M4, 558.102, 138.156
+   se_out_data[462], output, east, M4, 558.102, 152.172
+   se_out_data[463], output, east, M4, 558.102, 124.524
+   se_out_data[464], output, east, M6, 558.110, 127.248
+   se_out_data[465], output, east, M4, 558.102, 139.116
+   se_out_data[466], output, east, M4, 558.102, 129.036
+   se_out_data[467], output, east, M4, 558.102, 156.108
+   se_out_data[468], output, east, M4, 558.102, 154.476
+   se_out_data[469], output, east, M6, 558.110, 150.032
+   se_out_data[470], output, east, M6, 558.110, 148.752
+   se_out_data[471], output, east, M4, 558.102, 148.332
+   se_out_data[472], output, east, M4, 558.102, 134.700
+   se_out_data[473], output, east, M4, 558.102, 152.460
+   se_out_data[474], output, east, M4, 558.102, 133.836
+   se_out_data[475], output, east, M6, 558.110, 120.464
+   se_out_data[476], output, east, M4, 558.102, 120.396
+   se_out_data[477], output, east, M4, 558.102, 129.420
+   se_out_data[478], output, east, M4, 558.102, 125.868
+   se_out_data[479], output, east, M4, 558.102, 134.508
+   se_out_data[480], output, east, M6, 558.110, 126.992
+   se_out_data[481], output, east, M4, 558.102, 136.620
+   se_out_data[482], output, east, M6, 558.110, 157.328
+   se_out_data[483], output, east, M4, 558.102, 146.412
+   se_out_data[484], output, east, M4, 558.102, 137.004
+   se_out_data[485], output, east, M4, 558.102, 141.132
+   se_out_data[486], output, east, M6, 558.110, 151.184
+   se_out_data[487], output, east, M6, 558.110, 153.872
+   se_out_data[488], output, east, M6, 558.110, 151.824
+   se_out_data[489], output, east, M6, 558.110, 138.512
+   se_out_data[490], output, east, M4, 558.102, 133.068
+   se_out_data[491], output, east, M4, 558.102, 143.340
+   se_out_data[492], output, east, M4, 558.102, 141.804
+   se_out_data[493], output, east, M6, 558.110, 133.264
+   se_out_data[494], output, east, M4, 558.102, 132.108
+   se_out_data[495], output, east, M6, 558.110, 154.896
+   se_out_data[496], output, east, M4, 558.102, 131.820
+   se_out_data[497], output, east, M4, 558.102, 143.244
+   se_out_data[498], output, east, M4, 558.102, 132.876
+   se_out_data[499], output, east, M6, 558.110, 135.440
+   se_out_data[500], output, east, M4, 558.102, 126.636
+   se_out_data[501], output, east, M6, 558.110, 136.976
+   se_out_data[502], output, east, M4, 558.102, 122.220
+   se_out_data[503], output, east, M6, 558.110, 138.640
+   se_out_data[504], output, east, M4, 558.102, 120.300
+   se_out_data[505], output, east, M6, 558.110, 134.672
+   se_out_data[506], output, east, M6, 558.110, 126.608
+   se_out_data[507], output, east, M4, 558.102, 140.076
+   se_out_data[508], output, east, M6, 558.110, 135.952
+   se_out_data[509], output, east, M6, 558.110, 133.136
+   se_out_data[510], output, east, M6, 558.110, 137.616
+   se_out_data[511], output, east, M4, 558.102, 157.548
+   se_out_engine[0], output, east, M6, 558.110, 142.736
+   se_out_engine[1], output, east, M6, 558.110, 142.224
+   se_out_engine[2], output, east, M6, 558.110, 142.352
+   se_out_engine[3], output, east, M6, 558.110, 145.552
+   se_out_engine[4], output, east, M4, 558.102, 147.084
+   se_out_engine[5], output, east, M4, 558.102, 146.700
+   se_out_engine[6], output, east, M6, 558.110, 146.832
+   se_out_engine[7], output, east, M4, 558.102, 146.988
+   se_out_engine[8], output, east, M4, 558.102, 147.660
+   se_out_engine[9], output, east, M4, 558.102, 143.916
+   se_out_engine[10], output, east, M4, 558.102, 143.724
+   se_out_engine[11], output, east, M6, 558.110, 143.248
+   se_out_first[0], output, east, M4, 558.102, 147.756
+   se_out_first[1], output, east, M4, 558.102, 148.140
+   se_out_first[2], output, east, M6, 558.110, 148.240
+   se_out_first[3], output, east, M6, 558.110, 147.984
+   se_out_last[0], output, east, M4, 558.102, 147.852
+   se_out_last[1], output, east, M4, 558.102, 148.236
+   se_out_last[2], output, east, M6, 558.110, 148.112
+   se_out_last[3], output, east, M4, 558.102, 148.044
+   se_out_ready[0], input, east, M6, 558.110, 143.376
+   se_out_ready[1], input, east, M4, 558.102, 143.148
+   se_out_ready[2], input, east, M6, 558.110, 142.480
+   se_out_ready[3], input, east, M4, 558.102, 142.476
+   se_out_ready[4], input, east, M4, 558.102, 143.628
+   se_out_ready[5], input, east, M4, 558.102, 142.668
+   se_out_ready[6], input, east, M4, 558.102, 142.860
+   se_out_ready[7], input, east, M4, 558.102, 142.956
+   se_out_ready[8], input, east, M6, 558.110, 145.680
+   se_out_ready[9], input, east, M4, 558.102, 145.548
+   se_out_ready[10], input, east, M4, 558.102, 146.508
+   se_out_ready[11], input, east, M4, 558.102, 146.028
+   se_out_ready[12], input, east, M4, 558.102, 145.836
+   se_out_ready[13], input, east, M4, 558.102, 145.644
+   se_out_ready[14], input, east, M6, 558.110, 146.320
+   se_out_ready[15], input, east, M4, 558.102, 146.316
+   se_out_ready[16], input, east, M6, 558.110, 146.576
+   se_out_ready[17], input, east, M6, 558.110, 146.448
+   se_out_ready[18], input, east, M6, 558.110, 146.960
+   se_out_ready[19], input, east, M4, 558.102, 146.220
+   se_out_ready[20], input, east, M4, 558.102, 146.892
+   se_out_ready[21], input, east, M4, 558.102, 146.604
+   se_out_ready[22], input, east, M6, 558.110, 146.704
+   se_out_ready[23], input, east, M4, 558.102, 146.796
+   se_out_ready[24], input, east, M6, 558.110, 144.400
+   se_out_ready[25], input, east, M4, 558.102, 144.300
+   se_out_ready[26], input, east, M4, 558.102, 144.108
+   se_out_ready[27], input, east, M6, 558.110, 144.016
+   se_out_ready[28], input, east, M6, 558.110, 144.528
+   se_out_ready[29], input, east, M6, 558.110, 144.272
+   se_out_ready[30], input, east, M6, 558.110, 144.144
+   se_out_ready[31], input, east, M4, 558.102, 144.204
+   se_out_valid[0], output, east, M6, 558.110, 147.856
+   se_out_valid[1], output, east, M6, 558.110, 147.216
+   se_out_valid[2], output, east, M6, 558.110, 147.088
+   se_out_valid[3], output, east, M6, 558.110, 146.064
+   irq, output, north, M5, 249.132, 279.138
+   s_axil_araddr[0], input, north, M7, 308.624, 279.146
+   s_axil_araddr[1], input, north, M5, 308.556, 279.138
+   s_axil_araddr[2], input, north, M5, 255.372, 279.138
+   s_axil_araddr[3], input, north, M5, 259.404, 279.138
+   s_axil_araddr[4], input, north, M5, 259.596, 279.138
+   s_axil_araddr[5], input, north, M5, 257.484, 279.138
+   s_axil_araddr[6], input, north, M5, 259.500, 279.138
+   s_axil_araddr[7], input, north, M7, 259.344, 279.146
+   s_axil_araddr[8], input, north, M5, 254.700, 279.138
+   s_axil_araddr[9], input, north, M7, 256.528, 279.146
+   s_axil_araddr[10], input, north, M5, 259.020, 279.138
+   s_axil_araddr[11], input, north, M7, 258.320, 279.146
+   s_axil_arprot[0], input, north, M7, 308.496, 279.146
+   s_axil_arprot[1], input, north, M5, 308.460, 279.138
+   s_axil_arprot[2], input, north, M7, 253.200, 279.146
+   s_axil_arready, output, north, M7, 252.816, 279.146
+   s_axil_arvalid, input, north, M5, 253.260, 279.138
+   s_axil_awaddr[0], input, north, M7, 253.072, 279.146
+   s_axil_awaddr[1], input, north, M5, 253.068, 279.138
+   s_axil_awaddr[2], input, north, M7, 255.632, 279.146
+   s_axil_awaddr[3], input, north, M5, 258.828, 279.138
+   s_axil_awaddr[4], input, north, M7, 259.216, 279.146
+   s_axil_awaddr[5], input, north, M5, 258.060, 279.138
+   s_axil_awaddr[6], input, north, M5, 259.212, 279.138
+   s_axil_awaddr[7], input, north, M5, 258.156, 279.138
+   s_axil_awaddr[8], input, north, M5, 255.084, 279.138
+   s_axil_awaddr[9], input, north, M5, 256.908, 279.138
+   s_axil_awaddr[10], input, north, M7, 259.472, 279.146
+   s_axil_awaddr[11], input, north, M5, 259.308, 279.138
+   s_axil_awprot[0], input, north, M7, 253.584, 279.146
+   s_axil_awprot[1], input, north, M7, 253.456, 279.146
+   s_axil_awprot[2], input, north, M5, 253.164, 279.138
+   s_axil_awready, output, north, M5, 252.876, 279.138
+   s_axil_awvalid, input, north, M5, 253.452, 279.138
+   s_axil_bready, input, north, M7, 249.232, 279.146
+   s_axil_bresp[0], output, north, M5, 249.996, 279.138
+   s_axil_bresp[1], output, north, M5, 249.324, 279.138
+   s_axil_bvalid, output, north, M7, 249.360, 279.146
+   s_axil_rdata[0], output, north, M7, 254.352, 279.146
+   s_axil_rdata[1], output, north, M5, 255.180, 279.138
+   s_axil_rdata[2], output, north, M5, 255.276, 279.138
+   s_axil_rdata[3], output, north, M5, 254.892, 279.138
+   s_axil_rdata[4], output, north, M7, 254.864, 279.146
+   s_axil_rdata[5], output, north, M7, 255.376, 279.146
+   s_axil_rdata[6], output, north, M5, 254.316, 279.138
+   s_axil_rdata[7], output, north, M5, 250.188, 279.138
+   s_axil_rdata[8], output, north, M5, 254.988, 279.138
+   s_axil_rdata[9], output, north, M7, 250.256, 279.146
+   s_axil_rdata[10], output, north, M5, 249.420, 279.138
+   s_axil_rdata[11], output, north, M7, 249.488, 279.146
+   s_axil_rdata[12], output, north, M5, 249.516, 279.138
+   s_axil_rdata[13], output, north, M5, 249.612, 279.138
+   s_axil_rdata[14], output, north, M7, 249.616, 279.146
+   s_axil_rdata[15], output, north, M5, 249.708, 279.138
+   s_axil_rdata[16], output, north, M7, 249.744, 279.146
+   s_axil_rdata[17], output, north, M5, 249.804, 279.138
+   s_axil_rdata[18], output, north, M7, 249.872, 279.146
+   s_axil_rdata[19], output, north, M5, 253.356, 279.138
+   s_axil_rdata[20], output, north, M5, 249.900, 279.138
+   s_axil_rdata[21], output, north, M7, 254.992, 279.146
+   s_axil_rdata[22], output, north, M7, 255.120, 279.146
+   s_axil_rdata[23], output, north, M7, 250.000, 279.146
+   s_axil_rdata[24], output, north, M5, 254.124, 279.138
+   s_axil_rdata[25], output, north, M5, 250.092, 279.138
+   s_axil_rdata[26], output, north, M5, 251.628, 279.138
+   s_axil_rdata[27], output, north, M7, 254.480, 279.146
+   s_axil_rdata[28], output, north, M5, 251.916, 279.138
+   s_axil_rdata[29], output, north, M7, 250.128, 279.146
+   s_axil_rdata[30], output, north, M5, 254.220, 279.138
+   s_axil_rdata[31], output, north, M7, 252.944, 279.146
+   s_axil_rready, input, north, M5, 250.284, 279.138
+   s_axil_rresp[0], output, north, M5, 254.796, 279.138
+   s_axil_rresp[1], output, north, M5, 250.380, 279.138
+   s_axil_rvalid, output, north, M7, 250.384, 279.146
+   s_axil_wdata[0], input, north, M5, 250.476, 279.138
+   s_axil_wdata[1], input, north, M5, 251.052, 279.138
+   s_axil_wdata[2], input, north, M7, 251.664, 279.146
+   s_axil_wdata[3], input, north, M5, 251.820, 279.138
+   s_axil_wdata[4], input, north, M7, 251.920, 279.146
+   s_axil_wdata[5], input, north, M5, 252.012, 279.138
+   s_axil_wdata[6], input, north, M7, 252.048, 279.146
+   s_axil_wdata[7], input, north, M7, 253.968, 279.146
+   s_axil_wdata[8], input, north, M5, 252.108, 279.138
+   s_axil_wdata[9], input, north, M7, 252.176, 279.146
+   s_axil_wdata[10], input, north, M7, 250.512, 279.146
+   s_axil_wdata[11], input, north, M5, 250.572, 279.138
+   s_axil_wdata[12], input, north, M7, 250.640, 279.146
+   s_axil_wdata[13], input, north, M5, 250.668, 279.138
+   s_axil_wdata[14], input, north, M5, 250.764, 279.138
+   s_axil_wdata[15], input, north, M7, 250.768, 279.146
+   s_axil_wdata[16], input, north, M5, 250.860, 279.138
+   s_axil_wdata[17], input, north, M7, 250.896, 279.146
+   s_axil_wdata[18], input, north, M5, 250.956, 279.138
+   s_axil_wdata[19], input, north, M7, 251.024, 279.146
+   s_axil_wdata[20], input, north, M5, 251.148, 279.138
+   s_axil_wdata[21], input, north, M7, 251.152, 279.146
+   s_axil_wdata[22], input, north, M5, 251.244, 279.138
+   s_axil_wdata[23], input, north, M7, 251.280, 279.146
+   s_axil_wdata[24], input, north, M5, 251.340, 279.138
+   s_axil_wdata[25], input, north, M7, 251.408, 279.146
+   s_axil_wdata[26], input, north, M5, 251.436, 279.138
+   s_axil_wdata[27], input, north, M5, 253.740, 279.138
+   s_axil_wdata[28], input, north, M5, 251.532, 279.138
+   s_axil_wdata[29], input, north, M7, 251.536, 279.146
+   s_axil_wdata[30], input, north, M5, 251.724, 279.138
+   s_axil_wdata[31], input, north, M7, 251.792, 279.146
+   s_axil_wready, output, north, M5, 252.204, 279.138
+   s_axil_wstrb[0], input, north, M7, 254.096, 279.146
+   s_axil_wstrb[1], input, north, M5, 252.492, 279.138
+   s_axil_wstrb[2], input, north, M5, 253.548, 279.138
+   s_axil_wstrb[3], input, north, M5, 254.028, 279.138
+   s_axil_wvalid, input, north, M5, 252.300, 279.138
+   scan_en, input, north, M5, 270.828, 279.138
+   scan_in[0], input, north, M7, 252.304, 279.146
+   scan_in[1], input, north, M5, 252.396, 279.138
+   scan_in[2], input, north, M7, 252.432, 279.146
+   scan_in[3], input, north, M7, 252.560, 279.146
+   scan_in[4], input, north, M5, 252.588, 279.138
+   scan_in[5], input, north, M5, 252.684, 279.138
+   scan_in[6], input, north, M7, 252.688, 279.146
+   scan_in[7], input, north, M5, 252.780, 279.138
    scan_in[8], input, north, M7, 253.328, 279.146
    scan_out[0], output, north, M5, 309.036, 279.138
    scan_out[1], output, north, M7, 309.008, 279.146
-   scan_out[2], output, north, M5, 308.748, 279.138
-   scan_out[3], output, north, M5, 308.940, 279.138
-   scan_out[4], output, north, M5, 308.652, 279.138
-   scan_out[5], output, north, M7, 308.880, 279.146
-   scan_out[6], output, north, M7, 308.752, 279.146
-   scan_out[7], output, north, M5, 308.844, 279.138
-   scan_out[8], output, north, M5, 291.564, 279.138
-   test_mode, input, north, M7, 264.464, 279.146
+   scan_out[2], output, north, M5, 308.940, 279.138
+   scan_out[3], output, north, M7, 308.880, 279.146
+   scan_out[4], output, north, M5, 308.844, 279.138
+   scan_out[5], output, north, M7, 308.752, 279.146
+   scan_out[6], output, north, M5, 308.748, 279.138
+   scan_out[7], output, north, M5, 308.652, 279.138
+   scan_out[8], output, north, M5, 306.060, 279.138
+   test_mode, input, north, M5, 270.348, 279.138
 
 .. end generated pin table
