@@ -262,4 +262,8 @@ took the command's own process from 19 GB to the machine's 48 GB within four min
 kernel stopped it 23 minutes in (exit 137), before ``points.txt``. It is the fifth attempt, and the
 ``tool:`` row stays. ``make equiv`` proves the placed engine of run 8 equal to its RTL.
 
+A sixth try, on the same RTL and layouts with the machine otherwise idle (``--only rtl -j 4``),
+ended its ABC stage 15 minutes in. Its random runs took the process to 49 GB (48,999,460 kB
+resident, from the kernel's log) and the kernel stopped it 21 minutes in, before ``points.txt``.
+
 Not run: a whole run of either level.
