@@ -152,11 +152,18 @@ $(1)/6_3_eco.odb: $(1)/6_3_eco.md5
 	$$($(2)) SIGNOFF_MODE=func TWO_CORNERS=1 IN=$(1)/6_2_detail_route OUT=$$(basename $$@) \
 	  $$(PNR_RUN) flow/eco.tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
 
-$(1)/6_final.md5: $(1)/6_3_eco.odb $$(LAYOUT_COMMON) flow/final.tcl flow/$$(notdir $(1)).tcl FORCE
+$(1)/6_4_vt.md5: $(1)/6_3_eco.odb constraints/$$(notdir $(1)).sdc $$(LAYOUT_COMMON) flow/vt_recovery.tcl flow/$$(notdir $(1)).tcl FORCE
+	$$(call content_stamp)
+
+$(1)/6_4_vt.odb: $(1)/6_4_vt.md5
+	$$($(2)) SIGNOFF_MODE=func TWO_CORNERS=1 IN=$(1)/6_3_eco OUT=$$(basename $$@) \
+	  $$(PNR_RUN) flow/vt_recovery.tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
+
+$(1)/6_final.md5: $(1)/6_4_vt.odb $$(LAYOUT_COMMON) flow/final.tcl flow/$$(notdir $(1)).tcl FORCE
 	$$(call content_stamp)
 
 $(1)/6_final.odb: $(1)/6_final.md5
-	$$($(2)) IN=$(1)/6_3_eco OUT=$$(basename $$@) \
+	$$($(2)) IN=$(1)/6_4_vt OUT=$$(basename $$@) \
 	  $$(PNR_RUN) flow/final.tcl > $$(basename $$@).log 2>&1 || { grep -E "FAIL|ERROR|Error" $$(basename $$@).log | head; exit 1; }
 
 $(1)/6_final.gds: $(1)/6_final.odb flow/gds_merge.py $(4)

@@ -84,3 +84,10 @@ set hold_margin 5
 
 # repair on the routed and extracted level, for the last misses
 set eco_hold_margin 3
+
+# leakage recovery on the routed level: a data cell moves to the next slower flavour when its
+# outputs keep the margin over the floor and the level's worst slack stays above it; the floor
+# reads about 14 ps under the sign-off's figure
+set clock_ports {clk}
+set vt_setup_floor 40
+set vt_recovery_margin 10

@@ -83,3 +83,10 @@ set eco_hold_margin 3
 # with the run 6 tree, the repair met setup by 1.0 ps on estimated wires and the rerouted
 # axil_clk read-data paths came out at -3.4 ps
 set eco_setup_margin 10
+
+# leakage recovery on the routed level: a data cell moves to the next slower flavour when its
+# outputs keep the margin over the floor and the level's worst slack stays above it; the floor
+# reads about 14 ps under the sign-off's figure
+set clock_ports {clk axil_clk}
+set vt_setup_floor 40
+set vt_recovery_margin 10
