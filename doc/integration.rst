@@ -68,7 +68,7 @@ Supplies and bumps
 ------------------
 
 The block has one supply (``VDD``) and one ground (``VSS``). Both are fed only from above, through
-landing shapes on M9 that sit on every fourth M9 strap of the same rail, 50 um apart along the
+landing shapes on M9 that sit on every eighth M9 strap of the same rail, 50 um apart along the
 strap, so the shapes of a rail form a 50 um grid. The ``VSS`` grid is offset from the ``VDD`` grid
 in both directions. The shapes, their count and their positions are listed in `Pin map`_.
 
@@ -103,12 +103,12 @@ in both directions. The shapes, their count and their positions are listed in `P
    * - M8
      - horizontal
      - 2.0
-     - 12.5, alternating rails
+     - 6.25, alternating rails
      - mesh
    * - M9
      - vertical
      - 2.0
-     - 12.5, alternating rails
+     - 6.25, alternating rails
      - mesh and bump landing shapes (2 x 16 um)
 
 The static IR analysis feeds each rail at its M9 shapes alone, with an ideal supply at each shape.

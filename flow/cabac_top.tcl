@@ -30,13 +30,14 @@ set strap_m6_spacing 0.096
 set strap_m6_pitch 5.4
 set strap_m7_width 0.544
 set strap_m7_pitch 10.8
-# M8 and M9 have 0.4 ohm a square and a width limit of 2 um, so each rail gets a strap every
-# 12.5 um there: at 1.6 um every 25 um, the six engines' current, which the drop analysis takes in
-# at few points of their M6 pins, dropped 2.6% of VDD on the top's grid (run 7)
+# M8 and M9 have 0.4 ohm a square, a width limit of 2 um and 1 um of spacing beside wide
+# straps, so each rail gets a strap every 6.25 um there, eight to a bump pitch. The drop
+# analysis takes each engine's current in at a few points of its M6 pins, and most of the top's
+# drop lies between those points and the nearest bump
 set strap_m8_width 2.0
-set strap_m8_pitch 12.5
+set strap_m8_pitch 6.25
 set strap_m9_width 2.0
-set strap_m9_pitch 12.5
+set strap_m9_pitch 6.25
 set bump_pitch 50.0
 set bump_length 16.0
 
