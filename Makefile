@@ -639,7 +639,7 @@ $(CHECKS_DIR)/images/$(ENGINE)_gds.png: $(ENGINE_DIR)/6_final.gds scripts/gds_im
 
 $(CHECKS_DIR)/images/$(TOP)_gds.png: $(TOP_DIR)/6_final.gds scripts/gds_image.py
 	@mkdir -p $(@D)
-	$(GDS_IMAGE) -rd gds=$< -rd out=$@ -rd layers="$(GDS_IMAGE_FAINT) M7:-150 M8:-90 M9:-60" -rd straps= \
+	$(GDS_IMAGE) -rd gds=$< -rd out=$@ -rd layers="$(GDS_IMAGE_FAINT) M7:-150" -rd straps= \
 	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 
 # ci, on every landing, with the sign-off benches beside the flow
