@@ -9,9 +9,10 @@ and software programs the block over AXI4-Lite on ``axil_clk`` (400 MHz). What i
 and registers is specified in Interface of cabac_top. These notes add what the SoC needs to place,
 connect, time, power and program the block.
 
-The design is not signed off (see `Known limitations`_). The final layouts are those of run 8,
-built from commit ``db9de53``. Pins, bumps and placements in these notes are generated from the
-final layout of the top. Timing, power and IR figures are of run 8, at SS, with hold at FF.
+The design is not signed off (see `Known limitations`_). The final layouts are those of run 9, built
+from commit ``c8748c3`` on the RTL of commit ``db9de53``. Pins, bumps and placements in these notes
+are generated from the final layout of the top. Timing, power and IR figures are of run 9, at SS,
+with hold at FF.
 
 Outline and floorplan
 ---------------------
@@ -220,8 +221,8 @@ um with its origin at the lower left corner. It has 847 signal pins and 110 supp
      - 55
      - M9
      - 2 x 16
-     - 11 at x = 13.65 to 513.65, pitch 50
-     - 5 at y = 37.65 to 237.65, pitch 50
+     - 11 at x = 10.525 to 510.525, pitch 50
+     - 5 at y = 34.525 to 234.525, pitch 50
    * - ``VSS``
      - 55
      - M9
@@ -262,9 +263,10 @@ keep 35 ps of setup and 10 ps of hold uncertainty, which is all the margin they 
 An offset between the two pins comes straight off the paths between the clocks. When ``axil_clk``
 leads ``clk``, paths from ``axil_clk`` to ``clk`` lose hold margin and paths from ``clk`` to
 ``axil_clk`` lose setup margin, and when it lags, the other two lose. ``make handoff-timing``
-reports the worst path of each kind on run 8, with the engines as their views and flat alike:
+reports the worst path of each kind on run 9 from the hand-off views, with the engines as their
+models and flat alike:
 
-.. list-table:: Worst paths between the two clocks in the functional mode, run 8
+.. list-table:: Worst paths between the two clocks in the functional mode, run 9
    :header-rows: 1
 
    * - Paths
@@ -272,23 +274,26 @@ reports the worst path of each kind on run 8, with the engines as their views an
      - Hold slack at FF (ps)
      - Offset that takes the margin
    * - ``axil_clk`` to ``clk``
-     - +404.3 (``u_axil_slave.req_toggle_q`` to ``u_regs.cmd_wdata_q[22]``)
-     - +29.7 (``u_axil_slave.req_wstrb_q[3]`` to ``u_regs.cmd_wstrb_q[3]``)
-     - ``axil_clk`` leading by 29.7 ps (hold), lagging by 404.3 ps (setup)
+     - +558.9 (``u_axil_slave.req_toggle_q`` to ``u_regs.cmd_wdata_q[0]``)
+     - +26.8 (``u_axil_slave.req_addr_q[9]`` to ``u_regs.cmd_addr_q[9]``)
+     - ``axil_clk`` leading by 26.8 ps (hold), lagging by 558.9 ps (setup)
    * - ``clk`` to ``axil_clk``
-     - +139.7 (``u_regs.ack_toggle_q`` to ``u_axil_slave.rdata_q[17]``)
-     - +128.9 (``u_clk_reset/stage4_q`` to ``u_axil_slave.bresp_q[0]``)
-     - ``axil_clk`` leading by 139.7 ps (setup), lagging by 128.9 ps (hold)
+     - +1.3 (``u_regs.ack_toggle_q`` to ``u_axil_slave.rdata_q[26]``)
+     - +133.4 (``u_regs.ack_rdata_q[13]`` to ``u_axil_slave.rdata_q[13]``)
+     - ``axil_clk`` leading by 1.3 ps (setup), lagging by 133.4 ps (hold)
 
-``axil_clk`` may therefore lead ``clk`` at the pins by at most 29 ps and lag it by at most 128 ps.
-Both bounds come on top of the 35 ps and 10 ps of uncertainty, which stay reserved for jitter.
+``axil_clk`` must therefore not lead ``clk`` at the pins, and may lag it by at most 26 ps. Both
+bounds come on top of the 35 ps and 10 ps of uncertainty, which stay reserved for jitter. The setup
+path from ``u_regs.ack_toggle_q`` has +1.3 ps with the hand-off SPEF, which the layout tool
+extracted, and +21.3 ps in the sign-off's own extraction (see `Known limitations`_).
 
-Inside the block the ``axil_clk`` tree reaches its registers 6.8 ps after the ``clk`` tree at SS
-and 12.3 ps after it at FF (run 8). The port budgets count from each tree's mean arrival at the
-top's registers (the reference edge), and the SoC's registers that talk to the block must be clocked
-at it. The hand-off Liberty views carry the insertion delay as clock-tree arcs of each clock pin.
+Inside the block the two trees reach their registers within 0.4 ps of each other at SS (``clk``
+later), and ``axil_clk`` comes 16.2 ps after ``clk`` at FF (run 9). The port budgets count from each
+tree's mean arrival at the top's registers (the reference edge), and the SoC's registers that talk
+to the block must be clocked at it. The hand-off Liberty views carry the insertion delay as
+clock-tree arcs of each clock pin.
 
-.. list-table:: Clock arrival at the top's registers (ps after the clock pin), run 8
+.. list-table:: Clock arrival at the top's registers (ps after the clock pin), run 9
    :header-rows: 1
 
    * - Clock
@@ -301,53 +306,53 @@ at it. The hand-off Liberty views carry the insertion delay as clock-tree arcs o
    * - ``clk``
      - SS
      - 11,041
-     - 511.8
-     - 486.4
-     - 529.9
-     - 43.5
+     - 489.6
+     - 467.0
+     - 504.5
+     - 37.5
    * - ``axil_clk``
      - SS
      - 155
-     - 518.5
-     - 516.6
-     - 522.1
-     - 5.5
+     - 489.2
+     - 482.0
+     - 491.6
+     - 9.6
    * - ``clk``
      - TT
      - 
-     - 363.0
+     - 346.9
      - 
      - 
      - 
    * - ``axil_clk``
      - TT
      - 
-     - 374.4
+     - 358.2
      - 
      - 
      - 
    * - ``clk``
      - FF
      - 11,041
-     - 280.1
-     - 263.1
-     - 290.3
-     - 27.2
+     - 266.9
+     - 254.4
+     - 277.2
+     - 22.8
    * - ``axil_clk``
      - FF
      - 155
-     - 292.4
-     - 290.9
-     - 299.6
-     - 8.7
+     - 283.0
+     - 279.7
+     - 286.3
+     - 6.6
 
-SS and FF rows come from the clock report (``make clock-report``) on run 8, with the top alone and
-the engines through their timing views. TT means come from the sign-off group run of run 8, which
-gives no spread. The ``clk`` tree reaches the engines' clock pins at 246.2 ps (SS), and the flops
-inside the engines land at 493.3 ps on average, between 38.1 ps before and 10.9 ps after the top's
-mean (flat clock report, run 8). The registers on port paths lie within 9.8 ps of the mean for
+SS and FF rows come from the clock report (``make clock-report``) on run 9, with the top alone and
+the engines through their timing views. TT means come from the sign-off group run of run 9, which
+gives no spread. The ``clk`` tree reaches the engines' clock pins at 233.5 ps (SS), and the flops
+inside the engines land at 481.8 ps on average, between 25.7 ps before and 23.0 ps after the top's
+mean (flat clock report, run 9). The registers on port paths lie within 11.1 ps of the mean for
 ``clk`` (742 registers, at most 62.5 ps) and within 3.2 ps for ``axil_clk`` (105 registers, at
-most 125 ps) at SS (sign-off clocks check, group run of run 8).
+most 125 ps) at SS (sign-off clocks check, group run of run 9).
 
 In the ``shift`` mode both clock ports carry the same 10 ns shift clock.
 
@@ -371,7 +376,7 @@ Both resets are active low and may be asserted and released asynchronously. Each
 synchronizer in its domain that takes both edges at a clock edge. Two cycles after the pin falls
 the domain's ready and valid outputs are forced low, and one cycle later its logic is in reset. On
 release the logic leaves reset first and the ports open one cycle later. The pin-to-synchronizer
-wire is bounded at 625 ps inside the block (+283.4 ps at SS on ``rst_n``, run 8). The clock of a
+wire is bounded at 625 ps inside the block (+295.9 ps at SS on ``rst_n``, run 9). The clock of a
 domain must run for at least four cycles while its reset is low. A full reset holds both pins low
 for at least eight ``clk`` cycles and releases ``axil_rst_n`` no later than ``rst_n``.
 
@@ -404,7 +409,7 @@ minimum is 0, so an input may change at the reference edge, and an output holds 
 reference edge for at least its hold slack. The analysis drives the inputs from a BUFx2 cell and
 loads the outputs with 5 fF.
 
-.. list-table:: Port budgets and slack in the functional mode, run 8
+.. list-table:: Port budgets and slack in the functional mode, run 9
    :header-rows: 1
 
    * - Ports
@@ -415,46 +420,46 @@ loads the outputs with 5 fF.
    * - ``bs_in_valid``, ``bs_in_data``, ``bs_in_engine``, ``bs_in_first``, ``bs_in_last``
      - ``clk``
      - 680 ps to the pin
-     - +90.3 (``bs_in_engine[1]``)
-     - +27.2 (``bs_in_engine[1]``)
+     - +37.7 (``bs_in_engine[0]``)
+     - +24.5 (``bs_in_data[80]``)
    * - ``bs_in_ready``
      - ``clk``
      - 680 ps from the pin
-     - +162.6 (``bs_in_ready[2]``)
-     - +114.7 (``bs_in_ready[6]``)
+     - +153.0 (``bs_in_ready[4]``)
+     - +127.6 (``bs_in_ready[7]``)
    * - ``se_out_ready``
      - ``clk``
      - 500 ps to the pin
-     - +106.4 (``se_out_ready[13]``)
-     - +34.9 (``se_out_ready[17]``)
+     - +91.4 (``se_out_ready[1]``)
+     - +17.7 (``se_out_ready[5]``)
    * - ``se_out_valid``, ``se_out_data``, ``se_out_engine``, ``se_out_first``, ``se_out_last``
      - ``clk``
      - 500 ps from the pin
-     - +248.2 (``se_out_first[1]``)
-     - +56.1 (``se_out_first[0]``)
+     - +218.5 (``se_out_last[0]``)
+     - +51.5 (``se_out_data[59]``)
    * - ``s_axil_*`` inputs
      - ``axil_clk``
      - 1.25 ns to the pin
-     - +690.1 (``s_axil_wvalid``)
-     - +68.8 (``s_axil_wdata[6]``)
+     - +676.0 (``s_axil_wdata[18]``)
+     - +68.1 (``s_axil_wdata[10]``)
    * - ``s_axil_*`` outputs, ``irq``
      - ``axil_clk``
      - 1.25 ns from the pin
-     - +390.6 (``s_axil_bvalid``)
-     - +137.3 (``s_axil_awready``)
+     - +746.6 (``s_axil_bresp[0]``)
+     - +145.5 (``s_axil_rdata[8]``)
    * - ``rst_n``, ``axil_rst_n``
      - none
      - asynchronous
-     - +283.4 against the 625 ps bound (``rst_n``)
+     - +295.9 against the 625 ps bound (``rst_n``)
      - no hold check
 
-The slack comes from the timing reports of the sign-off group run of run 8 (the top alone, engines
+The slack comes from the timing reports of the sign-off group run of run 9 (the top alone, engines
 through their timing views, extracted wires, 5% OCV). The worst setup slack of an output group is
 its worst path to a port. The report lists one path per register input, so the figure of an input
 group is the worst register input whose worst path starts at that group, and a path from the group
 that is hidden behind a worse path to the same register is not counted. Flat timing of the six
-engines and the top passes with +66.3 ps of setup at SS and +7.3 ps of hold at FF
-(``make flat-timing`` on run 8).
+engines and the top passes with +20.7 ps of setup at SS and +7.3 ps of hold at FF
+(``make flat-timing`` on run 9).
 
 Bitstream port (DMA)
 ~~~~~~~~~~~~~~~~~~~~
@@ -499,12 +504,12 @@ simulation without cell delays, so glitch power is left out. The engine's figure
 engine 0 in the top's run. A busy engine is counted at those figures and an idle one at the idle
 figures.
 
-Full-load figures come from the sign-off ``power`` checks of the group runs of run 8, and the idle
+Full-load figures come from the sign-off ``power`` checks of the group runs of run 9, and the idle
 and two-busy figures from ``make power-share`` on the same layouts. The top's check counts each
-engine at the 20.49 mW of the engine's own run, and the top's own logic is its total less the six
+engine at the 20.30 mW of the engine's own run, and the top's own logic is its total less the six
 engines.
 
-.. list-table:: Power of each level at SS (mW), run 8
+.. list-table:: Power of each level at SS (mW), run 9
    :header-rows: 1
 
    * - Level
@@ -514,9 +519,9 @@ engines.
      - Full load
    * - ``cabac_engine``, one copy
      - standard cells
-     - 0.473
-     - 5.002
-     - 4.833
+     - 0.287
+     - 4.813
+     - 4.645
    * - ``cabac_engine``, one copy
      - SRAM (estimate)
      - 0.713
@@ -524,9 +529,9 @@ engines.
      - 15.655
    * - ``cabac_top``, own logic
      - standard cells
-     - 1.548
-     - 2.956
-     - 3.680
+     - 1.608
+     - 3.058
+     - 3.793
 
 .. list-table:: Power of the block at SS (mW), sums of the table above
    :header-rows: 1
@@ -536,22 +541,20 @@ engines.
      - Two busy engines
      - Full load
    * - standard cells, six engines and the top
-     - 4.388 (13.4% of full load)
-     - 14.853 (45.5%)
-     - 32.678
+     - 3.333 (10.5% of full load)
+     - 13.835 (43.7%)
+     - 31.661
    * - SRAM, 30 macros (estimate)
      - 4.278
      - 35.338
      - 93.930
    * - total
-     - 8.666
-     - 50.191
-     - 126.608
+     - 7.611
+     - 49.173
+     - 125.591
 
-The idle share meets its limit (15%). The two-busy share misses its limit (45%) by 0.5 points
-(``signoff/pending``): an idle engine draws 0.473 mW, nearly all leakage, of which its 2,761 SLVT
-cells take 0.233 mW. In the idle window no SRAM enable rises (``make idle-memories`` on the RTL of
-run 8).
+Both shares meet their limits (15% and 45%). An idle engine draws 0.287 mW, nearly all leakage.
+In the idle window no SRAM enable rises (``make idle-memories`` on the RTL of run 9).
 
 The SRAM figures are estimates. The memories have a typical view only, and that view charges
 internal power on the memory's clock pins in every cycle in which the engine's gated clock runs,
@@ -588,10 +591,10 @@ the engines' clocks are stopped.
 
 Static IR drop is shared out as 0.4% of the supply inside the engine and 2.0% in the top grid at
 full load, and the sum must stay within 3% at 1.25 times full load. The full-load power behind it is
-20.49 mW per engine (15.65 mW of it the SRAM estimate) and 126.61 mW for the top, engines
+20.30 mW per engine (15.65 mW of it the SRAM estimate) and 125.59 mW for the top, engines
 included.
 
-.. list-table:: Static drop per rail at SS, sign-off ``ir`` of the group runs of run 8 and ``make ir-restate``
+.. list-table:: Static drop per rail at SS, sign-off ``ir`` of the group runs of run 9 and ``make ir-restate``
    :header-rows: 1
 
    * - Rail
@@ -602,22 +605,21 @@ included.
      - Limit at 1.25 times
    * - ``VDD``
      - 0.363% (2.29 mV)
-     - 2.073% (13.1 mV)
-     - 2.436%
-     - 3.045%
+     - 1.466% (9.24 mV)
+     - 1.829%
+     - 2.287%
      - 3%
    * - ``VSS``
      - 0.304% (1.92 mV)
-     - 2.111% (13.3 mV)
-     - 2.415%
-     - 3.019%
+     - 1.482% (9.34 mV)
+     - 1.787%
+     - 2.233%
      - 3%
 
-Both rails miss at 1.25 times full load, because the top's grid misses its share of 2.0%
-(``signoff/pending``). At SS the block draws 201 mA from a supply of 0.63 V. The engine's worst drop
-is at the prefetch window's macro. At the top the worst points are the engines' own supply
-terminals (``VDD`` at engine 1, ``VSS`` at engine 5), where the analysis takes in each engine's whole
-current (see `Known limitations`_). Dynamic drop was not analysed.
+Both rails meet the limit. The engine's worst drop is at the prefetch window's macro. At the top
+the worst points are the engines' own supply terminals (``VDD`` at engine 0, ``VSS`` at engine 5),
+where the analysis takes in each engine's whole current (see `Known limitations`_). Dynamic drop
+was not analysed.
 
 Programming
 -----------
@@ -710,9 +712,9 @@ Timing from the views
 ``make handoff-timing`` times the top twice from the hand-off views, once with the six engines as
 their Liberty models and once flat with the engines' netlists and parasitics, in the timer (OpenSTA).
 Each corner runs in a session of its own, setup at SS and hold at FF. The figures are those of the
-final layouts of run 8.
+final layouts of run 9.
 
-.. list-table:: Worst slack in the functional mode, run 8
+.. list-table:: Worst slack in the functional mode, run 9
    :header-rows: 1
 
    * - Paths
@@ -720,46 +722,45 @@ final layouts of run 8.
      - Flat (ps)
      - Worst path
    * - all, setup at SS
-     - +64.8
-     - +55.6
-     - models ``done_q[0]`` to the enable of ``clockgate$_103``, flat inside ``g_engine[3]``
-       (``u_syntax.u_h264.st[320]`` to ``u_syntax.u_h264.st[356]``)
+     - +1.3
+     - +1.3
+     - ``u_regs.ack_toggle_q`` to ``u_axil_slave.rdata_q[26]``
    * - the top's own, setup at SS
-     - +64.8
-     - +64.8
-     - ``done_q[0]`` to the enable of ``clockgate$_103``
+     - +1.3
+     - +1.3
+     - ``u_regs.ack_toggle_q`` to ``u_axil_slave.rdata_q[26]``
    * - into an engine, setup at SS
-     - +93.0
-     - +92.9
-     - ``u_dispatcher.desc_valid_q[5]`` to ``g_engine[5]`` ``desc_valid``
+     - +106.0
+     - +106.5
+     - ``g_engine[3]`` ``scan_out[4]`` to ``g_engine[4]`` ``scan_in[4]``
    * - out of an engine, setup at SS
-     - +97.0
-     - +97.7
-     - ``g_engine[1]`` ``scan_out[0]`` to ``g_engine[2]`` ``scan_in[0]``
+     - +55.5
+     - +55.8
+     - ``g_engine[4]`` ``desc_ready`` to ``u_dispatcher.desc_data_q[25]``
    * - all, hold at FF
-     - +12.4
+     - +9.0
      - +7.5
-     - models ``u_inbound.engine_data_q[308]`` to ``u_regs.ack_rdata_q[26]/SI``, flat inside
-       ``g_engine[0]`` (``u_syntax.u_hevc.u_cu.state_q[338]`` to ``state_q[337]/SI``)
+     - models ``u_inbound.ready_q[2]`` to ``u_inbound.bad_tag_q/SI``, flat inside ``g_engine[3]``
+       (``u_syntax.u_hevc.u_cu.state_q[338]`` to ``state_q[337]/SI``)
    * - the top's own, hold at FF
-     - +12.4
-     - +12.4
-     - ``u_inbound.engine_data_q[308]`` to ``u_regs.ack_rdata_q[26]/SI``
+     - +9.0
+     - +9.0
+     - ``u_inbound.ready_q[2]`` to ``u_inbound.bad_tag_q/SI``
    * - into an engine, hold at FF
-     - +63.3
-     - +63.3
-     - ``u_inbound.engine_data_q[308]`` to ``g_engine[2]`` ``bs_in_data[52]``
+     - +59.2
+     - +59.2
+     - ``u_inbound.engine_data_q[624]`` to ``g_engine[4]`` ``bs_in_data[112]``
    * - out of an engine, hold at FF
-     - +28.9
-     - +28.7
-     - ``g_engine[2]`` ``se_out_data[81]`` to ``u_xbar.intake_beat_q[347]``
+     - +28.3
+     - +28.2
+     - ``g_engine[2]`` ``se_out_data[109]`` to ``u_xbar.intake_beat_q[375]``
 
-The models agree with flat timing on the top's own paths, and within 0.7 ps across the engine
-boundaries. Paths inside the engines are not in the models, and they are the worst of the flat run
-at both corners. The flat run here reads the hand-off SPEF, which the layout tool extracted, while
-the project's flat timing script reads the sign-off's extraction. It gives the engine's worst setup
-path 10.7 ps less (+55.6 ps against +66.3 ps), and hold within 0.2 ps. The sign-off command gives
-+69.5 ps of setup on the engine alone.
+The models agree with flat timing on the top's own paths, and within 0.5 ps across the engine
+boundaries. Paths inside the engines are not in the models, and they give the flat run's worst hold.
+The flat run here reads the hand-off SPEF, which the layout tool extracted, while the project's flat
+timing script and the sign-off read the sign-off's extraction. With it the top's worst setup path
+reads 19.4 ps less (+1.3 ps against +20.7 ps), and hold agrees within 0.2 ps. The sign-off command
+gives +21.3 ps of setup on the top alone and +48.6 ps on the engine alone.
 
 Known limitations
 -----------------
@@ -784,15 +785,6 @@ Known limitations
      - The check that the top's levels are signed off stays open because the engine has no whole
        run that ended, since its rtl check does not end. Every other check of the engine passes in
        group runs, and the top counts each engine with the power of the engine's own group run.
-   * - ``cabac_top:ir``
-     - The top's grid drops 2.073% on ``VDD`` and 2.111% on ``VSS`` at full load at SS, over its
-       share of 2.0% (see `Power`_).
-   * - ``ir-restate``
-     - With the engine's drop, both rails exceed 3% at 1.25 times full load at SS (3.045% and
-       3.019%).
-   * - ``power-share``
-     - Two busy engines take 45.5% of full-load standard-cell power at SS, over 45%, through the
-       leakage of the idle engines' SLVT cells (see `Power`_).
 
 .. list-table:: Known weaknesses
    :header-rows: 1
@@ -804,18 +796,18 @@ Known limitations
    * - SRAM power is an estimate. The macros have a typical view only, and the added power rests on
        enable duties of the full-load run (see `Power`_). The memories are timed from the
        same view with 10% derates in place of 5%.
-     - SRAM power (93.9 mW of the block's 126.6 mW at full load at SS, run 8), the IR figures that
+     - SRAM power (93.9 mW of the block's 125.6 mW at full load at SS, run 9), the IR figures that
        rest on it and the memories' timing are estimates.
    * - The drop analysis takes each engine's whole current in at its centre column, on the
        engine's M6 supply pins, although an engine draws its current over its whole width.
-     - The top's drop (2.073% on ``VDD`` and 2.111% on ``VSS`` at SS, run 8) is likely pessimistic.
+     - The top's drop (1.466% on ``VDD`` and 1.482% on ``VSS`` at SS, run 9) is likely pessimistic.
        By how much was not measured.
    * - The engine's rtl check leaves 19 compare points with combinational counterexamples, and
        does not name them.
      - Whether they are real differences or unreachable states is not shown by the sign-off. The
        engine's equivalence with its RTL rests on ``make equiv``.
    * - Mutant testing passes its bars at both levels (29 of 30 in the engine and 26 of 30 at
-       the top, run 8) but leaves survivors (two in the engine, the eight of runs 6 and 7 at the top). Engine
+       the top, run 8, whose RTL and bench run 9 keeps) but leaves survivors (two in the engine, the eight of runs 6 and 7 at the top). Engine
        survivor 105 holds a reader flag that the mended RTL made redundant, shown by a k-induction
        proof of the reader run outside the project; the others were argued unable to change an
        output, by reasoning and by simulation, and none of those arguments is a proof.
@@ -823,13 +815,13 @@ Known limitations
    * - No ATPG patterns were generated, and the fault coverage is not known.
      - The SoC's test program has no patterns for the block, and capture is not a signed-off mode.
    * - DRC is judged on a sample of windows (314 of 1,568 at the top, 44 of 216 in the engine), and
-       the markers in rules that stock blocks break too are not judged (267,610 at the top and
-       20,189 in the engine, run 8).
+       the markers in rules that stock blocks break too are not judged (350,221 at the top and
+       20,189 in the engine, run 9).
      - DRC of the rest of the die is not shown.
    * - The kit has no antenna rules.
      - Antennas were not checked.
    * - 560 flip-flops of the top are on the free-running ``clk`` tree and clocked in every cycle,
-       345 of them with a synchronous reset and no enable (run 8's top, traced from the ``clk`` pin
+       345 of them with a synchronous reset and no enable (run 9's top, traced from the ``clk`` pin
        through the tree's buffers to the first clock gate).
      - Idle power is higher than needed. The idle share is met without them.
    * - Each pipe reserves two places per engine at its end, against a credit round trip of about
@@ -837,10 +829,14 @@ Known limitations
      - A far engine can send about 0.2 beats per cycle to a pipe. The packer's 8-beat buffer
        absorbs runs of skipped macroblocks, and the mixed workload meets its throughput.
    * - Throughput is bounded by the uneven load of the engines.
-     - The mixed workload gives 0.834 bins per cycle per engine in run 8, against 0.864 predicted
+     - The mixed workload gives 0.834 bins per cycle per engine in run 9, against 0.864 predicted
        and 0.75 required.
    * - Power was measured at SS without glitches. Dynamic IR drop was not analysed.
      - Power at TT or FF and peak current are not known.
+   * - The setup path from ``u_regs.ack_toggle_q`` (``clk``) to ``u_axil_slave.rdata_q[26]``
+       (``axil_clk``) has +21.3 ps in the sign-off and +1.3 ps with the hand-off SPEF.
+     - ``axil_clk`` must not lead ``clk`` at the pins (see `Clocks`_). The ECO stage of the top's
+       flow did not lengthen that margin.
    * - The testbench runs one phase of ``axil_clk``.
      - The other phase is covered by timing only.
    * - A CI run with the mutants of both levels took 8,407 s, well past the aim of 20 minutes.
