@@ -169,3 +169,23 @@ routing. The record named in the last column gives the paths, the diagnosis and 
      - 0
      - 7,934
      - `mended RTL, power at SS <2026-12-23-run-8.rst>`_
+   * - 9
+     - ``cabac_engine``
+     - final, GDS, views
+     - +40.0
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 7,366
+     - `leakage recovery, denser top grid <2026-12-23-run-9.rst>`_
+   * - 9
+     - ``cabac_top``, 6 engines
+     - final, GDS, views
+     - +1.7
+     - 0
+     - +9.0
+     - none
+     - 0
+     - 7,957
+     - `leakage recovery, denser top grid <2026-12-23-run-9.rst>`_
