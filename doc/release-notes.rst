@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Run 9, after run 8
+------------------
+
+Run 9 is not a release. It lays both levels out again from the RTL of run 8 with two flow changes
+for the two targets that run 8 missed at SS (Runs, run 9), and every target of the specification
+is now met there:
+
+- A leakage-recovery stage on the routed level moves data cells to the next slower flavour while
+  the level's worst setup slack stays at 40 ps or more, with the clock network and the port paths
+  kept. In the engine 2,083 SLVT cells went to LVT and 4,561 LVT cells to RVT, and its leakage at
+  SS fell from 0.963 to 0.836 mW, memories included. The top had no slack to spare and kept its
+  cells.
+- The top's M8 and M9 straps stand every 6.25 um in place of 12.5 um, and each bump lands on every
+  eighth strap. The pin map of the bumps in the integration notes changed with them.
+
+The engine's timing views changed only in arcs next to the kept paths, and the top synthesized to
+the same netlist as in run 8.
+
+.. list-table:: Figures of run 9 (sign-off groups with command 1.6d and the own checks)
+   :header-rows: 1
+
+   * - Figure
+     - ``cabac_engine``
+     - ``cabac_top``
+   * - setup slack at SS, sign-off
+     - +48.6 ps
+     - +21.3 ps
+   * - hold slack at FF, sign-off
+     - +5.8 ps
+     - +8.5 ps
+   * - flat timing of both levels, setup at SS and hold at FF
+     -
+     - +20.7 ps and +7.3 ps
+   * - power at full load, SS (SRAM estimate included)
+     - 20.30 mW
+     - 125.59 mW with six engines
+   * - static drop at full load at SS, VDD and VSS
+     - 0.363% and 0.304%
+     - 1.466% and 1.482% (at most 2.0%)
+   * - their sums at 1.25 times full load
+     -
+     - 2.287% and 2.233% (at most 3%)
+   * - idle and two-busy standard-cell power at SS
+     -
+     - 10.5% and 43.7% of full load (at most 15% and 45%)
+   * - SLVT share
+     - 1.46%
+     - 0.87%
+
+The top's bench gave 12 of 12 runs and 0.8344 bins per cycle per engine again. The engine's
+bench, coverage and mutants and the top's mutants were not run again, since the RTL and the bench
+are run 8's. The open items of run 8 stand, apart from the three targets that it missed, and a
+seventh try of the engine's rtl check, with one job, was stopped by the kernel at 49 GB like the
+others. The top's read-data path
+from ``clk`` to ``axil_clk`` keeps +21.3 ps at sign-off and +1.3 ps with the hand-off SPEF, so
+``axil_clk`` must not lead ``clk`` at the pins (Integration of cabac_top, Clocks).
+
 Run 8, after release 1.0
 ------------------------
 
