@@ -282,7 +282,7 @@ models and flat alike:
      - +133.4 (``u_regs.ack_rdata_q[13]`` to ``u_axil_slave.rdata_q[13]``)
      - ``axil_clk`` leading by 1.3 ps (setup), lagging by 133.4 ps (hold)
 
-``axil_clk`` must therefore not lead ``clk`` at the pins, and may lag it by at most 26 ps. Both
+``axil_clk`` must therefore not lead ``clk`` at the pins, and may lag it by at most 133 ps. Both
 bounds come on top of the 35 ps and 10 ps of uncertainty, which stay reserved for jitter. The setup
 path from ``u_regs.ack_toggle_q`` has +1.3 ps with the hand-off SPEF, which the layout tool
 extracted, and +21.3 ps in the sign-off's own extraction (see `Known limitations`_).

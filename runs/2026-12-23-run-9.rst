@@ -236,7 +236,7 @@ Own checks
      - pass, 2.287% and 2.233%
 
 The hand-off timing bounds the offset between the clock pins: ``axil_clk`` must not lead ``clk``,
-and may lag it by up to 26 ps. The integration notes say so.
+and may lag it by up to 133 ps. The integration notes say so.
 
 The engine's rtl check, tried again
 -----------------------------------
