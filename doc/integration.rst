@@ -776,9 +776,10 @@ Known limitations
        The engine's group runs recorded their figures, but the record check compares them only in
        a whole run.
    * - ``cabac_engine:rtl``
-     - The engine's check of its RTL does not end. Its proof leaves 77 compare points to its last
-       stage, proves 58 of them and finds combinational counterexamples for the other 19. The
-       random runs that follow outgrow memory before the check names the points. The placed engine
+     - The engine's check of its RTL does not end. Its proof leaves 69 compare points to its last
+       stage, finds no counterexample and leaves 4 undecided within its conflict limit, which a
+       larger limit proves equal (run 9). The random runs that follow outgrow memory before the
+       check names the points. The placed engine
        is proved equal to its RTL by a separate equivalence run (``make equiv``), the final netlist
        is proved equal to the synthesized one, and the rtl check of the top passes.
    * - ``cabac_top:levels``
@@ -802,10 +803,9 @@ Known limitations
        engine's M6 supply pins, although an engine draws its current over its whole width.
      - The top's drop (1.466% on ``VDD`` and 1.482% on ``VSS`` at SS, run 9) is likely pessimistic.
        By how much was not measured.
-   * - The engine's rtl check leaves 19 compare points with combinational counterexamples, and
-       does not name them.
-     - Whether they are real differences or unreachable states is not shown by the sign-off. The
-       engine's equivalence with its RTL rests on ``make equiv``.
+   * - The engine's rtl check leaves 4 compare points undecided and does not name them.
+     - The sign-off does not show them equal. ABC proves them equal outside the check (run 9), and
+       the engine's equivalence with its RTL rests on ``make equiv``.
    * - Mutant testing passes its bars at both levels (29 of 30 in the engine and 26 of 30 at
        the top, run 8, whose RTL and bench run 9 keeps) but leaves survivors (two in the engine, the eight of runs 6 and 7 at the top). Engine
        survivor 105 holds a reader flag that the mended RTL made redundant, shown by a k-induction

@@ -54,7 +54,9 @@ The top's bench gave 12 of 12 runs and 0.8344 bins per cycle per engine again. T
 bench, coverage and mutants and the top's mutants were not run again, since the RTL and the bench
 are run 8's. The open items of run 8 stand, apart from the three targets that it missed, and a
 seventh try of the engine's rtl check, with one job, was stopped by the kernel at 49 GB like the
-others. The top's read-data path
+others. An eighth try on the same engine showed that its proof leaves 4 points undecided and none
+with a counterexample, and ABC proves the 4 equal outside the check with a larger conflict limit
+(Runs, the engine's rtl check on run 9). The top's read-data path
 from ``clk`` to ``axil_clk`` keeps +21.3 ps at sign-off and +1.3 ps with the hand-off SPEF, so
 ``axil_clk`` must not lead ``clk`` at the pins (Integration of cabac_top, Clocks).
 
